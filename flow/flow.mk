@@ -24,7 +24,7 @@ ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 # Synthesis
 tile-synth:
 	$(RUN_STAGE) synth --dir $(TILE_BUILD)/synth \
-		--inputs $(TILE_RTL) $(TILE_DESIGN) flow/tile/synth.tcl $(TILE_CONFIG) flow/lib/asap7.tcl flow/lib/synth.tcl scripts/synth_cells \
+		--inputs $(TILE_RTL) $(TILE_DESIGN) flow/tile/synth.tcl $(TILE_CONFIG) flow/lib/asap7.tcl flow/lib/synth.tcl flow/lib/abc_delay.script scripts/synth_cells \
 		--outputs sqrd_tile.v reports/cells.txt $(TOOL_VERSIONS) \
 		-- bash -c '$(TILE_ENV) yosys -c flow/tile/synth.tcl && \
 			$(PYTHON) scripts/synth_cells $(TILE_BUILD)/synth/reports/stat.json sqrd_tile $(TILE_BUILD)/synth/reports/cells.txt'

@@ -87,6 +87,17 @@ measured. Cell counts leave out fill and tap cells.
      - not run
      - 27,667
      - 74.6%
+   * - tile-place-4
+     - this commit
+     - tile
+     - placement
+     - -46.4
+     - -10.2
+     - not run
+     - not run
+     - not run
+     - 57,916
+     - 63.5%
 
 The records give the cause and the fix of each.
 
@@ -98,3 +109,4 @@ The records give the cause and the fix of each.
    records/top-place-1
    records/tile-place-3
    records/top-place-2
+   records/tile-place-4

@@ -20,11 +20,11 @@ proc synth_abc_constraints {file driver load} {
 }
 
 # Map the logic of some modules with one set of Liberty files
-proc synth_map_logic {modules liberty_files dont_use period constraints} {
+proc synth_map_logic {modules liberty_files dont_use period constraints script} {
     if {![llength $modules]} {
         return
     }
-    set arguments [list -D $period -constr $constraints]
+    set arguments [list -D $period -constr $constraints -script $script]
     foreach file $liberty_files {
         lappend arguments -liberty $file
     }

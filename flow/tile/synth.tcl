@@ -27,8 +27,9 @@ delete t:\$print
 
 # Generic synthesis
 # Carries go through a Kogge-Stone tree, since the default ripple chain survives ABC in wide accumulators.
+# Skip the generic ABC pass, which folds the prefix adders back into ripple chains of majority gates.
 synth -top $design -run :fine
-synth -top $design -run fine:check -extra-map +/choices/kogge-stone.v
+synth -top $design -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # Refuse latches
@@ -63,8 +64,8 @@ foreach {module source} [synth_modules] {
 # Load each ABC output with four BUFx2 inputs, 3.898 fF
 set constraints $build/synth/abc.constr
 synth_abc_constraints $constraints BUFx2_ASAP7_75t_R 3.898
-synth_map_logic $lvt_modules $lvt_files $asap7_dont_use $synth_period $constraints
-synth_map_logic $rvt_modules $rvt_files $asap7_dont_use $synth_period $constraints
+synth_map_logic $lvt_modules $lvt_files $asap7_dont_use $synth_period $constraints $synth_abc_script
+synth_map_logic $rvt_modules $rvt_files $asap7_dont_use $synth_period $constraints $synth_abc_script
 
 # Clean up
 splitnets

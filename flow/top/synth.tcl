@@ -26,7 +26,8 @@ hierarchy -check -top $design
 
 # Generic synthesis
 synth -top $design -flatten -run :fine
-synth -top $design -flatten -run fine:check
+# Skip the generic ABC pass, which folds wide adders into ripple chains of majority gates.
+synth -top $design -flatten -run fine:check -noabc
 opt -purge
 select -assert-none t:\$dlatch* t:\$_DLATCH*
 
@@ -47,7 +48,7 @@ setundef -zero
 # Map logic
 set constraints $build/synth/abc.constr
 synth_abc_constraints $constraints BUFx2_ASAP7_75t_R 3.898
-synth_map_logic [list $design] $rvt_files $asap7_dont_use $synth_period $constraints
+synth_map_logic [list $design] $rvt_files $asap7_dont_use $synth_period $constraints $synth_abc_script
 
 # Clean up
 splitnets

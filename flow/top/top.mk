@@ -19,7 +19,7 @@ TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1
 # Synthesis, the tile and the SRAM as black boxes
 top-synth:
 	$(RUN_STAGE) synth --dir $(TOP_BUILD)/synth \
-		--inputs $(TOP_RTL) designs/sqrd_top.json flow/top/synth.tcl $(TOP_CONFIG) flow/lib/asap7.tcl flow/lib/synth.tcl $(TOP_TILE) $(TOP_SRAM) \
+		--inputs $(TOP_RTL) designs/sqrd_top.json flow/top/synth.tcl $(TOP_CONFIG) flow/lib/asap7.tcl flow/lib/synth.tcl flow/lib/abc_delay.script $(TOP_TILE) $(TOP_SRAM) \
 		--outputs sqrd_top.v reports/stat.txt $(TOOL_VERSIONS) \
 		-- bash -c '$(TOP_ENV) FLOW_RTL="$(TOP_RTL)" yosys -c flow/top/synth.tcl'
 	@grep -E "^ +[0-9]+ +(cells|[A-Za-z0-9_]*(DFF|SDF|ICG|sqrd_tile|fakeram)[A-Za-z0-9_]*)$$" $(TOP_BUILD)/synth/reports/stat.txt
