@@ -88,7 +88,7 @@ measured. Cell counts leave out fill and tap cells.
      - 27,667
      - 74.6%
    * - tile-place-4
-     - this commit
+     - bd5713c
      - tile
      - placement
      - -46.4
@@ -98,6 +98,17 @@ measured. Cell counts leave out fill and tap cells.
      - not run
      - 57,916
      - 63.5%
+   * - tile-place-5
+     - the commit after bd5713c
+     - tile
+     - placement
+     - -16.2
+     - -0.24
+     - not run
+     - not run
+     - not run
+     - 55,695
+     - 62.4%
 
 The records give the cause and the fix of each.
 
@@ -110,3 +121,4 @@ The records give the cause and the fix of each.
    records/tile-place-3
    records/top-place-2
    records/tile-place-4
+   records/tile-place-5
