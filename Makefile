@@ -6,7 +6,7 @@ PYTHON ?= python3
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test test-function test-flow lock signoff-function mutants clean-build
+.PHONY: all test test-function test-flow lock signoff-function mutants mutants-tile mutants-top clean-build
 all: test
 
 include model/model.mk
@@ -16,9 +16,9 @@ include flow/top/top.mk
 
 # Continuous integration
 test:
-	$(MAKE) -j 2 test-function test-flow
+	$(MAKE) -j 4 test-function mutants-tile mutants-top test-flow
 
-test-function: lock signoff-function mutants model-check
+test-function: lock signoff-function model-check
 
 test-flow: tile-check tile-vtmix tile-early top-synth top-early-synth
 
@@ -31,9 +31,14 @@ signoff-function:
 	signoff run signoff/sqrd_tile.toml --only lock,design,bench --out $(BUILD)/ci/sqrd_tile -j $(THREADS)
 	signoff run signoff/sqrd_top.toml --only lock,design,bench --out $(BUILD)/ci/sqrd_top -j $(THREADS)
 
-# Mutants and coverage of the tile
-mutants:
+# Mutants and coverage of both levels
+mutants: mutants-tile mutants-top
+
+mutants-tile:
 	signoff run signoff/sqrd_tile.toml --only coverage,mutants --out $(BUILD)/ci/sqrd_tile_mutants -j $(THREADS)
+
+mutants-top:
+	signoff run signoff/sqrd_top.toml --only coverage,mutants --out $(BUILD)/ci/sqrd_top_mutants -j $(THREADS)
 
 # Constraints of the top on its synthesized netlist
 top-early-synth: top-synth

@@ -37,6 +37,7 @@
     "seconds": 3,
     "plusargs": [
       "+test=directed",
+      "+test=extra",
       "+test=random",
       "+test=backtoback",
       "+test=irregular",

@@ -64,8 +64,8 @@
       "+test=workload",
       "+test=release",
       "+test=carriers",
-      "+test=resets",
-      "+test=handshake"
+      "+test=resets +verilator+rand+reset+2",
+      "+test=handshake +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -93,6 +93,30 @@ def directed_cases():
     return cases
 
 
+def extra_cases():
+    generator = numpy.random.default_rng(11)
+    cases = []
+
+    def add(name, channel, sigma_inv):
+        cases.append((name, model.Tone(channel, sigma_inv, len(cases))))
+
+    # Cover the shift of 5, which no SNR from 0 to 30 dB reaches
+    channel = quantize(rayleigh(generator))
+    add("sigma_inv 0x0400, shift 5", channel, 0x0400)
+    add("sigma_inv 0x05A8, shift 5", channel, 0x05A8)
+    add("sigma_inv 0x07FF, shift 5", quantize(rayleigh(generator)), 0x07FF)
+
+    # Come within 54 result LSBs of the nulling coefficient's saturation.
+    # A search with the model found no closer case, and the bound on the rows
+    # of Q leaves less than one LSB of a stored word for rounding.
+    add("nearest approach to coefficient saturation",
+        [[(-2336, 2439), (32765, 896), (1910, 55), (165, 665)],
+         [(-1930, -1329), (-2454, -917), (-32765, -1326), (-691, -27)],
+         [(-662, -584), (2361, -487), (-2163, -2618), (32767, 542)],
+         [(32764, 1332), (-1567, -1374), (-736, -326), (-311, 348)]], 0xFFE6)
+    return cases
+
+
 def random_cases(count, seed, first_index=0):
     generator = numpy.random.default_rng(seed)
     cases = []
@@ -132,11 +156,14 @@ def all_files(result):
             else extra[tone_index]
         mixed.append((name, model.Tone(tone.channel, tone.sigma_inv, tone_index)))
     print(f"cases: {len(mixed)} mixed cases")
+    additional = extra_cases()
+    print(f"cases: {len(additional)} extra directed cases")
 
     return {
         "tests/cases/tile_directed.hex": case_lines(directed, operations),
         "tests/cases/tile_random.hex": case_lines(random, operations),
         "tests/cases/top_mixed.hex": case_lines(mixed, operations),
+        "tests/cases/tile_extra.hex": case_lines(additional, operations),
         "rtl/tile/sqrd_sequencer_table.v": sched.table_text(result),
     }, directed
 

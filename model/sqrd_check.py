@@ -7,7 +7,8 @@ from model import sqrd_fixed as fixed
 from model import sqrd_model as model
 from model import sqrd_schedule as sched
 
-CASE_FILES = ("tests/cases/tile_directed.hex", "tests/cases/tile_random.hex", "tests/cases/top_mixed.hex")
+CASE_FILES = ("tests/cases/tile_directed.hex", "tests/cases/tile_random.hex", "tests/cases/tile_extra.hex",
+              "tests/cases/top_mixed.hex")
 
 
 def check_file(path, pruned, full, words):

@@ -213,6 +213,9 @@ module sqrd_tile_tb;
     if (test_name == "directed") begin
       case_file = "tests/cases/tile_directed.hex";
       isolated = 1;
+    end else if (test_name == "extra") begin
+      case_file = "tests/cases/tile_extra.hex";
+      isolated = 1;
     end else if (test_name == "random") begin
       feed_delay_max = 500;
     end else if (test_name == "backtoback") begin

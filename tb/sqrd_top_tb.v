@@ -15,6 +15,7 @@ module sqrd_top_tb;
   // Allow for the reset synchronizer, one reset edge and a registered output
   localparam RESET_GRACE = 5;
   localparam STATUS_AGE = 45;
+  localparam STATUS_LIMIT = 200;
   localparam FULL_LIMIT = 3000;
   localparam FALL_LIMIT = 2;
   localparam TILE_INTERVAL_LIMIT = 480.0;
@@ -23,9 +24,19 @@ module sqrd_top_tb;
   // Outlast the 40 fabric_clk cycles by which a status copy may lag
   localparam START_QUIET = 120;
 
+  // Sweep the AHB reset over a start transfer, and keep every start written
+  // at least this many fabric_clk cycles before the reset
+  localparam AHB_SWEEP = 10;
+  localparam START_KEPT = 4;
+
   // Hold the first fill longer than the next one takes, so that the third
-  // fill waits for its bank and the wait backs up to chest_ready
-  localparam FIRST_HOLD = 4600;
+  // fill waits for its bank and the wait backs up to chest_ready. Tones 256
+  // and 257 still pass into the store writer's FIFO, so tile 3 is the first
+  // tile left with no room, and the carrier runs on to tone 303, which must
+  // wait for it.
+  localparam FIRST_HOLD = 5000;
+  localparam RELEASE_TONES = 320;
+  localparam BACKUP_CYCLES = 1000;
 
   localparam ERROR_LIMIT = 10;
 
@@ -200,6 +211,17 @@ module sqrd_top_tb;
   integer register_check_bank;
   integer register_check_due;
   integer register_checks;
+
+  // Banks that a core reset must leave full until its synchronizer has passed it
+  reg [1:0] release_bits;
+  reg [1:0] held_banks;
+  integer reset_edges;
+  integer held_checks;
+
+  // Starts, resets across them and waits at chest_ready
+  integer start_watches;
+  integer taken;
+  integer ready_gap_max;
 
   // Core reset requests
   reg core_reset_go;
@@ -487,6 +509,12 @@ module sqrd_top_tb;
     register_check_bank = 0;
     register_check_due = 0;
     register_checks = 0;
+    release_bits = 2'b00;
+    held_banks = 2'b00;
+    reset_edges = 0;
+    held_checks = 0;
+    start_watches = 0;
+    ready_gap_max = 0;
     core_reset_go = 1'b0;
     core_reset_delay_ns = 0.0;
     core_reset_end_ns = 0.0;
@@ -554,6 +582,8 @@ module sqrd_top_tb;
 
         // Advance when the row will be taken at the next edge
         if (chest_ready && core_rst_n && source_carrier < carrier_count) begin
+          if (rows_taken > 0 && core_cycle - last_take_cycle > ready_gap_max && source_tone > 0)
+            ready_gap_max = core_cycle - last_take_cycle;
           if (burst_rows < 0 && rows_taken > 0 && core_cycle - last_take_cycle > PAUSE_CYCLES)
             burst_rows = rows_taken;
           last_take_cycle = core_cycle;
@@ -610,12 +640,35 @@ module sqrd_top_tb;
     end
   endfunction
 
+  // Count the rising edges of core_clk that see a core reset
+  always @(posedge core_clk) begin
+    if (core_rst_n)
+      reset_edges = 0;
+    else
+      reset_edges = reset_edges + 1;
+  end
+
   // Model the detector
   always @(negedge core_clk) begin
     if (running) begin
       det_rd_en <= 1'b0;
       det_rd_addr <= $urandom;
-      det_bank_release <= 2'b00;
+      release_bits = 2'b00;
+
+      // Keep a full bank full until the two-flop synchronizer has passed the reset
+      if (!core_rst_n && reset_edges <= 2) begin
+        for (bank = 0; bank < 2; bank = bank + 1) begin
+          if (held_banks[bank] && !det_bank_full[bank]) begin
+            $display("ERROR core cycle %0d: det_bank_full[%0d] fell after %0d rising edges of a core reset, before the two-flop synchronizer could pass it", core_cycle, bank, reset_edges);
+            report_error;
+            held_banks[bank] = 1'b0;
+          end
+        end
+        if (reset_edges == 2 && held_banks != 2'b00) begin
+          held_checks = held_checks + 1;
+          $display("core cycle %0d: det_bank_full %b held through the core reset synchronizer", core_cycle, det_bank_full);
+        end
+      end
 
       // Drop everything in a core reset
       if (!core_rst_n) begin
@@ -751,7 +804,7 @@ module sqrd_top_tb;
               detect_wait = detect_wait - 1;
             end else if (!(register_check_asked && !register_check_done)) begin
               register_check_asked = 0;
-              det_bank_release[detect_bank] <= 1'b1;
+              release_bits[detect_bank] = 1'b1;
               detect_state = DETECT_FALL;
               detect_wait = 0;
             end
@@ -815,21 +868,26 @@ module sqrd_top_tb;
           if (!det_bank_full[bank] && !(detect_state == DETECT_FALL && detect_bank == bank)) begin
             if (detect_carrier < carrier_count && detect_fill % 2 == bank) begin
               if (!fill_taken(detect_carrier, 128 * detect_fill + fill_due(carrier_tones[detect_carrier], detect_fill) - 1)) begin
-                det_bank_release[bank] <= 1'b1;
+                release_bits[bank] = 1'b1;
                 spurious_releases = spurious_releases + 1;
               end
             end else if (next_exists && next_bank == bank) begin
               if (!fill_taken(next_carrier, next_base + next_due - 1)) begin
-                det_bank_release[bank] <= 1'b1;
+                release_bits[bank] = 1'b1;
                 spurious_releases = spurious_releases + 1;
               end
             end else begin
-              det_bank_release[bank] <= 1'b1;
+              release_bits[bank] = 1'b1;
               spurious_releases = spurious_releases + 1;
             end
           end
         end
       end
+
+      // Drive the releases, and note the full banks that no release empties
+      det_bank_release <= release_bits;
+      if (core_rst_n)
+        held_banks = det_bank_full & ~release_bits;
     end
   end
 
@@ -933,6 +991,39 @@ module sqrd_top_tb;
       ahb_write(CONTROL, 32'd1);
       carrier_count = carrier_count + 1;
       $display("core cycle %0d: carrier %0d of %0d tones started", core_cycle, carrier_count - 1, tones);
+    end
+  endtask
+
+  // Write a start that must be taken, then read STATUS in every fabric_clk cycle.
+  // Once STATUS.start falls, STATUS.busy must show the new carrier.
+  task start_watched;
+    input integer tones;
+    begin
+      start_carrier(tones);
+      ahb_hsel = 1'b1;
+      ahb_haddr = STATUS;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'b010;
+      read_value = 32'd1;
+      waited = 0;
+      while (read_value[0] && waited < STATUS_LIMIT) begin
+        @(negedge fabric_clk);
+        read_value = ahb_hrdata;
+        waited = waited + 1;
+      end
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_haddr = $urandom;
+      @(negedge fabric_clk);
+      if (read_value[0]) begin
+        $display("ERROR fabric cycle %0d: STATUS.start still pending %0d cycles after a start", fabric_cycle, STATUS_LIMIT);
+        report_error;
+      end else if (!read_value[1]) begin
+        $display("ERROR fabric cycle %0d: STATUS 0x%08h, start no longer pending %0d cycles after it was written but the carrier not shown busy", fabric_cycle, read_value, waited);
+        report_error;
+      end
+      start_watches = start_watches + 1;
     end
   endtask
 
@@ -1118,8 +1209,8 @@ module sqrd_top_tb;
   // Hold banks with long and random releases
   task run_release;
     begin
-      ahb_write(TONE_COUNT, 32'd300);
-      start_carrier(300);
+      ahb_write(TONE_COUNT, RELEASE_TONES);
+      start_carrier(RELEASE_TONES);
       while (detect_carrier < carrier_count) begin
         @(negedge fabric_clk);
         if (register_check_asked && !register_check_done) begin
@@ -1147,7 +1238,12 @@ module sqrd_top_tb;
         report_error;
       end
       $display("%0d probe reads of filling banks, %0d releases of banks that were not full", probes_checked, spurious_releases);
-      counters_check(300);
+      $display("chest_ready held low for up to %0d cycles within the carrier", ready_gap_max);
+      if (ready_gap_max < BACKUP_CYCLES) begin
+        $display("ERROR: chest_ready was low for at most %0d cycles within the carrier, expected a wait of %0d cycles from the held bank", ready_gap_max, BACKUP_CYCLES);
+        report_error;
+      end
+      counters_check(RELEASE_TONES);
       check_register(STATUS, 32'd0);
       check_register(BANK_FILL, 32'd0);
     end
@@ -1207,8 +1303,8 @@ module sqrd_top_tb;
       counters_check(0);
 
       // Write two starts before the first is acknowledged
-      ahb_write(TONE_COUNT, 32'd64);
-      start_carrier(64);
+      ahb_write(TONE_COUNT, 32'd32);
+      start_carrier(32);
       ahb_write(CONTROL, 32'd1);
       row_wait(carrier_count - 1, 20, 0);
       fabric_wait(STATUS_AGE);
@@ -1239,13 +1335,13 @@ module sqrd_top_tb;
           $finish;
         end
         if (index == 0) begin
-          start_carrier(129);
+          start_watched(129);
           ahb_write(TONE_COUNT, 32'd30);
         end else if (index == 1) begin
-          start_carrier(30);
+          start_watched(30);
           ahb_write(TONE_COUNT, 32'd5);
         end else begin
-          start_carrier(5);
+          start_watched(5);
         end
         row_wait(carrier_count - 1, 0, 0);
         fabric_wait(STATUS_AGE);
@@ -1301,23 +1397,23 @@ module sqrd_top_tb;
       counters_check(40);
 
       // Reset the fabric side twice during a carrier
-      ahb_write(TONE_COUNT, 32'd80);
-      start_carrier(80);
-      row_wait(carrier_count - 1, 25, 2);
+      ahb_write(TONE_COUNT, 32'd40);
+      start_carrier(40);
+      row_wait(carrier_count - 1, 12, 2);
       ahb_reset_pulse;
       check_register(TONE_COUNT, DEFAULT_TONES);
       check_register(CONTROL, 32'd0);
-      row_wait(carrier_count - 1, 60, 1);
+      row_wait(carrier_count - 1, 30, 1);
       ahb_reset_pulse;
       ahb_write(TONE_COUNT, 32'd77);
       check_register(TONE_COUNT, 32'd77);
       carrier_wait(carrier_count - 1);
-      counters_check(80);
+      counters_check(40);
 
       // Reset both sides together
-      ahb_write(TONE_COUNT, 32'd60);
-      start_carrier(60);
-      row_wait(carrier_count - 1, 30, 3);
+      ahb_write(TONE_COUNT, 32'd40);
+      start_carrier(40);
+      row_wait(carrier_count - 1, 20, 3);
       core_reset_after(0.2);
       ahb_reset_pulse;
       check_register(TONE_COUNT, DEFAULT_TONES);
@@ -1328,6 +1424,10 @@ module sqrd_top_tb;
       carrier_wait(carrier_count - 1);
       counters_check(20);
       idle_check;
+      if (held_checks == 0) begin
+        $display("ERROR: no core reset met a full bank, so the reset synchronizer's delay was not checked");
+        report_error;
+      end
     end
   endtask
 
@@ -1352,25 +1452,77 @@ module sqrd_top_tb;
 
       // Time a start that no reset meets
       mark = core_cycle;
-      start_carrier(3);
+      start_watched(3);
       row_wait(carrier_count - 1, 0, 0);
       $display("core cycle %0d: first row taken %0d core cycles after the start", core_cycle, core_cycle - mark);
       carrier_wait(carrier_count - 1);
       counters_check(3);
       idle_check;
+
+      // Reset the fabric side in each fabric_clk cycle of a start transfer.
+      // A start written fewer than 4 cycles before the reset may be taken or lost.
+      // Reset the core to drop each carrier that was taken, except the last.
+      taken = 0;
+      for (offset = 0; offset < AHB_SWEEP; offset = offset + 1) begin
+        ahb_write(TONE_COUNT, 32'd1);
+        mark = rows_taken;
+        start_carrier(1);
+        fabric_wait(offset);
+        ahb_reset_pulse;
+        check_register(TONE_COUNT, DEFAULT_TONES);
+        fabric_wait(STATUS_AGE);
+        if (rows_taken != mark) begin
+          taken = taken + 1;
+          if (offset < AHB_SWEEP - 1) begin
+            core_reset_after(0.1);
+            core_reset_wait;
+          end else begin
+            carrier_wait(carrier_count - 1);
+          end
+        end else if (offset + 1 >= START_KEPT) begin
+          $display("ERROR fabric cycle %0d: start written %0d fabric_clk cycles before an AHB reset was lost", fabric_cycle, offset + 1);
+          report_error;
+          carrier_count = carrier_count - 1;
+        end else begin
+          $display("fabric cycle %0d: start written %0d fabric_clk cycles before an AHB reset was lost", fabric_cycle, offset + 1);
+          carrier_count = carrier_count - 1;
+        end
+      end
+      $display("%0d of %0d starts taken across an AHB reset", taken, AHB_SWEEP);
+      counters_check(1);
+      idle_check;
     end
   endtask
 
-  // Run the chosen test
+  // Run the chosen test.
+  // Both resets start low together and each is released after its minimum
+  // length, counted in rising edges, whatever state the design starts in.
+  // The RTL's assertions stay off until then, because a random start gives
+  // them random state before the reset has acted. Icarus starts from X and
+  // has no assertion control.
   initial begin
-    #1;
-    running = 1;
-    repeat (20) @(negedge core_clk);
-    #0.3;
-    core_rst_n = 1'b1;
-    @(negedge fabric_clk);
-    @(negedge fabric_clk);
-    ahb_hresetn = 1'b1;
+`ifdef VERILATOR
+    $assertoff;
+`endif
+    fork
+      begin
+        #1;
+        running = 1;
+      end
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        #0.3;
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (FABRIC_RESET_CYCLES) @(posedge fabric_clk);
+        @(negedge fabric_clk);
+        ahb_hresetn = 1'b1;
+      end
+    join
+`ifdef VERILATOR
+    $asserton;
+`endif
     @(negedge fabric_clk);
     $display("core cycle %0d: resets released", core_cycle);
 
@@ -1386,6 +1538,7 @@ module sqrd_top_tb;
       run_handshake;
 
     $display("%0d carriers, %0d fills and %0d words checked, %0d core resets, %0d fabric resets", carrier_count, fills_checked, words_checked, core_resets, fabric_resets);
+    $display("%0d starts watched in STATUS, %0d core resets met a full bank", start_watches, held_checks);
     if (measure)
       $display("FIGURE cycles_per_tone %0.2f", cycles_per_tone);
     if (errors == 0) begin
