@@ -99,7 +99,7 @@ measured. Cell counts leave out fill and tap cells.
      - 57,916
      - 63.5%
    * - tile-place-5
-     - the commit after bd5713c
+     - 4ef510e
      - tile
      - placement
      - -16.2
