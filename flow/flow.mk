@@ -19,7 +19,7 @@ TOOL_VERSIONS = --setting yosys="$$(yosys -V)" --setting openroad="$$(openroad -
 TILE_ENV = FLOW_BUILD=$(TILE_BUILD) FLOW_RTL="$(TILE_RTL)" THREADS=$(THREADS)
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-early tile-check tile-vtmix
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-views-placed tile-signoff tile-early tile-check tile-vtmix
 
 # Synthesis
 tile-synth:
@@ -49,15 +49,71 @@ tile-place: tile-floorplan
 			--lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef'
 	@cat $(TILE_BUILD)/place/reports/wns.txt $(TILE_BUILD)/place/reports/tns.txt $(TILE_BUILD)/place/reports/floorplan.txt
 
-# Abstract and timing views of the placed tile, one session a corner
-tile-views: tile-place
+# Clock tree, then repair at every corner
+TILE_STAGE_LIBRARY := flow/lib/asap7.tcl flow/lib/report.tcl flow/lib/cts.tcl
+TILE_LAYOUT_IMAGE = $(PYTHON_EXE) scripts/layout_image $(TILE_BUILD)/$(1)/sqrd_tile.def $(TILE_BUILD)/$(1)/sqrd_tile.png \
+	--lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	--lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+tile-cts: tile-place
+	$(RUN_STAGE) cts --dir $(TILE_BUILD)/cts \
+		--inputs $(TILE_BUILD)/place/sqrd_tile.odb $(TILE_SDC) flow/tile/cts.tcl $(TILE_CONFIG) $(TILE_STAGE_LIBRARY) scripts/layout_image \
+		--outputs sqrd_tile.odb sqrd_tile.def sqrd_tile.png reports/clock.txt reports/corners.txt reports/wns.txt reports/tns.txt \
+			reports/setup_paths.txt reports/hold_paths.txt reports/electrical.txt $(TOOL_VERSIONS) \
+		--timeout 7200 \
+		-- bash -c '$(TILE_ENV) $(OPENROAD) flow/tile/cts.tcl && $(call TILE_LAYOUT_IMAGE,cts)'
+	@cat $(TILE_BUILD)/cts/reports/clock.txt $(TILE_BUILD)/cts/reports/corners.txt $(TILE_BUILD)/cts/cts.time
+
+# Global route, antennas and detailed route on M2 to M6
+tile-route: tile-cts
+	$(RUN_STAGE) route --dir $(TILE_BUILD)/route \
+		--inputs $(TILE_BUILD)/cts/sqrd_tile.odb $(TILE_SDC) flow/tile/route.tcl $(TILE_CONFIG) $(TILE_STAGE_LIBRARY) flow/lib/route.tcl scripts/layout_image \
+		--outputs sqrd_tile.odb sqrd_tile.def sqrd_tile.png reports/overflow.txt reports/drc.txt reports/antenna_count.txt \
+			reports/clock.txt reports/corners.txt reports/wns.txt reports/tns.txt reports/electrical.txt $(TOOL_VERSIONS) \
+		--timeout 10800 \
+		-- bash -c '$(TILE_ENV) $(OPENROAD) flow/tile/route.tcl && $(call TILE_LAYOUT_IMAGE,route)'
+	@cat $(TILE_BUILD)/route/reports/overflow.txt $(TILE_BUILD)/route/reports/drc.txt $(TILE_BUILD)/route/reports/antenna_count.txt \
+		$(TILE_BUILD)/route/reports/clock.txt $(TILE_BUILD)/route/reports/corners.txt $(TILE_BUILD)/route/route.time
+
+# Fill, final database, netlists, parasitics and the GDS
+ASAP7_GDS = $(FLOW_HOME)/platforms/asap7/gds
+tile-final: tile-route
+	$(RUN_STAGE) final --dir $(TILE_BUILD)/final \
+		--inputs $(TILE_BUILD)/route/sqrd_tile.odb $(TILE_SDC) flow/tile/final.tcl $(TILE_CONFIG) $(TILE_STAGE_LIBRARY) scripts/stream_gds scripts/layout_image \
+		--outputs sqrd_tile.odb sqrd_tile.def sqrd_tile.v sqrd_tile_supplies.v sqrd_tile.spef sqrd_tile.gds sqrd_tile.png \
+			reports/clock.txt reports/corners.txt reports/wns.txt reports/tns.txt reports/electrical.txt $(TOOL_VERSIONS) \
+		-- bash -c '$(TILE_ENV) $(OPENROAD) flow/tile/final.tcl && \
+			$(PYTHON_EXE) scripts/stream_gds $(TILE_BUILD)/final/sqrd_tile.def $(TILE_BUILD)/final/sqrd_tile.gds --top sqrd_tile \
+			--tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+			--lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+			--lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef --gds $(ASAP7_GDS)/asap7sc7p5t_28_R_220121a.gds \
+			--gds $(ASAP7_GDS)/asap7sc7p5t_28_L_220121a.gds --gds $(ASAP7_GDS)/asap7sc7p5t_28_SL_220121a.gds && \
+			$(call TILE_LAYOUT_IMAGE,final)'
+	@cat $(TILE_BUILD)/final/reports/clock.txt $(TILE_BUILD)/final/reports/corners.txt $(TILE_BUILD)/final/final.time
+
+# Abstract and timing views of the routed tile, one session a corner
+tile-views: tile-final
 	$(RUN_STAGE) views --dir $(TILE_BUILD)/views \
-		--inputs $(TILE_BUILD)/place/sqrd_tile.odb $(TILE_SDC) flow/tile/views.tcl $(TILE_CONFIG) flow/lib/asap7.tcl flow/lib/views.tcl \
+		--inputs $(TILE_BUILD)/final/sqrd_tile.odb $(TILE_BUILD)/final/sqrd_tile.spef $(TILE_SDC) flow/tile/views.tcl $(TILE_CONFIG) flow/lib/asap7.tcl flow/lib/views.tcl \
 		--outputs sqrd_tile.lef sqrd_tile_ss.lib sqrd_tile_tt.lib sqrd_tile_ff.lib $(TOOL_VERSIONS) \
 		-- bash -c 'for corner in slow typical fast; do \
 			echo "views: corner $$corner"; \
 			$(TILE_ENV) FLOW_CORNER=$$corner $(OPENROAD) flow/tile/views.tcl || exit 1; \
 		done'
+
+# Views of the placed tile, for the top's synthesis and early checks before the tile is routed
+tile-views-placed: tile-place
+	$(RUN_STAGE) views_placed --dir $(TILE_BUILD)/views_placed \
+		--inputs $(TILE_BUILD)/place/sqrd_tile.odb $(TILE_SDC) flow/tile/views.tcl $(TILE_CONFIG) flow/lib/asap7.tcl flow/lib/views.tcl \
+		--outputs sqrd_tile.lef sqrd_tile_ss.lib sqrd_tile_tt.lib sqrd_tile_ff.lib $(TOOL_VERSIONS) \
+		-- bash -c 'for corner in slow typical fast; do \
+			echo "views_placed: corner $$corner"; \
+			$(TILE_ENV) FLOW_VIEW_STAGE=place FLOW_CORNER=$$corner $(OPENROAD) flow/tile/views.tcl || exit 1; \
+		done'
+
+# Full sign-off of the routed tile in its own build folder
+tile-signoff: tile-final
+	signoff run signoff/sqrd_tile.toml -D build=$(TILE_BUILD) --out $(TILE_BUILD)/signoff -j $(THREADS)
 
 # Constraints and taps before routing
 tile-early: tile-place

@@ -1,10 +1,18 @@
 include = "signoff/sqrd_tile.limits.toml"
 design = "designs/sqrd_tile.json"
 
+# Build folder of the tile, overridden with -D for a second build
+[vars]
+build = "build/sqrd_tile"
+
 [files]
-synth = "build/sqrd_tile/synth/sqrd_tile.v"
-odb = "build/sqrd_tile/final/sqrd_tile.odb"
-gds = "build/sqrd_tile/final/sqrd_tile.gds"
+synth = "$build/synth/sqrd_tile.v"
+odb = "$build/final/sqrd_tile.odb"
+gds = "$build/final/sqrd_tile.gds"
+
+# The drop is fed over the tile's own supply pins, its M6 straps, which stop at the band over the pin edge
+[power]
+mode = "func"
 
 [[mode]]
 name = "func"

@@ -50,3 +50,32 @@ set place_setup_margin 0
 
 # Repair only the worst tenth of the failing endpoints, which sets the WNS, and leave the rest to the repair after the clock tree.
 set place_repair_tns 10
+
+# Clock tree
+# Build the tree from LVT buffers, which the Vt budget leaves free, to keep the insertion delay and its derated share of skew low. SLVT stays for repair.
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_corners {slow typical fast}
+set cts_clock_slew_limit 60
+set cts_setup_margin 0
+set cts_repair_tns 10
+
+# Keep 10 ps of hold slack inside the tile, since flat timing at the top reads the tile's hold 4 to 6 ps worse
+set cts_hold_margin 10
+set cts_hold_buffer_percent 20
+
+# Routing
+set route_layer_adjustments {M2 0.2 M3 0.1 M4 0.05 M5 0.05 M6 0.05}
+set route_congestion_iterations 30
+set route_antenna_iterations 5
+
+# Final
+# Fill with every flavour, since the filler placer matches each gap's implant to its neighbours
+set final_fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend final_fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+set final_physical_cells {FILLER* DECAP* TAPCELL*}
