@@ -87,14 +87,17 @@ if {!$shift} {
     set_false_path -hold -from $core_reset
 }
 
-# Scan ports at 30% of the core_clk period, the tester's share
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# Scan ports at 30% of the core_clk period, the tester's share, each against its chain's clock
+# The flow puts the fabric_clk flops on the last chain and a tile with core_clk flops on each other chain.
 set scan_budget [expr {0.3 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
+for {set chain 0} {$chain <= $fabric_chain} {incr chain} {
+    set chain_outside [expr {$chain == $fabric_chain ? $fabric_outside : $core_outside}]
+    set_input_delay {*}$chain_outside -max $scan_budget [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$chain_outside -min 0 [get_ports scan_in\[$chain\]]
+    set_output_delay {*}$chain_outside -max $scan_budget [get_ports scan_out\[$chain\]]
+    set_output_delay {*}$chain_outside -min 0 [get_ports scan_out\[$chain\]]
+}
 if {$shift} {
     # Time scan_en against both clocks, since it reaches the flops of each domain
     set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]

@@ -1,11 +1,18 @@
-include = "signoff/sqrd_top.limits.toml"
+# The bump sites come from the floorplan, as power sources for the drop analysis, and the floorplan stage fails when they differ
+include = ["signoff/sqrd_top.limits.toml", "signoff/sqrd_top.bumps.toml"]
 design = "designs/sqrd_top.json"
 patience = 4
 
+# Build folders of the top and of the tile's views, overridden with -D for a second build
+[vars]
+build = "build/sqrd_top"
+tile_views = "build/sqrd_tile/views"
+tile_gds = "build/sqrd_tile/final/sqrd_tile.gds"
+
 [files]
-synth = "build/sqrd_top/synth/sqrd_top.v"
-odb = "build/sqrd_top/final/sqrd_top.odb"
-gds = "build/sqrd_top/final/sqrd_top.gds"
+synth = "$build/synth/sqrd_top.v"
+odb = "$build/final/sqrd_top.odb"
+gds = "$build/final/sqrd_top.gds"
 
 [[mode]]
 name = "func"
@@ -40,9 +47,9 @@ model = ["rtl/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "sqrd_tile"
-lef = "build/sqrd_tile/views/sqrd_tile.lef"
-gds = "build/sqrd_tile/final/sqrd_tile.gds"
-lib = { slow = "build/sqrd_tile/views/sqrd_tile_ss.lib", typical = "build/sqrd_tile/views/sqrd_tile_tt.lib", fast = "build/sqrd_tile/views/sqrd_tile_ff.lib" }
+lef = "$tile_views/sqrd_tile.lef"
+gds = "$tile_gds"
+lib = { slow = "$tile_views/sqrd_tile_ss.lib", typical = "$tile_views/sqrd_tile_tt.lib", fast = "$tile_views/sqrd_tile_ff.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -62,8 +69,13 @@ reason = "handshake data is held stable from request to acknowledge"
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hsize", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_htrans[0]", "ahb_hwdata[31:12]"]
+names = ["ahb_hsize", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "word accesses only, and registers of at most 12 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register file inserts no wait state and answers every transfer OKAY"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 TARGET_WNS = -47.0
+SCAN_CHAINS = 16
 PATH_REPORTS = ["setup_paths", "hold_paths", "input_paths", "output_paths"]
 EXCEPTION_REPORTS = ["fabric_to_core_paths", "core_to_fabric_paths", "reset_paths"]
 
@@ -82,8 +83,36 @@ def main():
             others.append(line)
     if others:
         problems.append("check_setup reports:\n    " + "\n    ".join(others[:20]))
+    elif open_scan_inputs:
+        problems.append(f"{open_scan_inputs} scan inputs left open")
     else:
-        print(f"check_place: check_setup is clean but for {open_scan_inputs} scan inputs of unstitched chains")
+        print("check_place: check_setup is clean")
+
+    # Check the chain list: sixteen chains, each core chain closed by its tile's four chains
+    chain_file = folder.parent / "scan_chains.txt"
+    if not chain_file.is_file():
+        fail(f"missing chain list {chain_file}")
+    rows = chain_file.read_text().splitlines()
+    if not rows or rows[0].split() != ["chain", "order", "instance", "tile_chain"]:
+        fail(f"{chain_file} has no header")
+    chains = {}
+    for line in rows[1:]:
+        fields = line.split()
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+            fail(f"can't parse '{line}' in {chain_file}")
+        chains.setdefault(int(fields[0]), []).append(fields)
+    if sorted(chains) != list(range(SCAN_CHAINS)):
+        problems.append(f"chain list has chains {sorted(chains)}")
+    tiles = set()
+    for chain, members in sorted(chains.items()):
+        tail = [fields[3] for fields in members if fields[3] != "-"]
+        tiles.update(fields[2] for fields in members if fields[3] != "-")
+        if chain < SCAN_CHAINS - 1 and tail != ["0", "1", "2", "3"]:
+            problems.append(f"chain {chain} holds tile chains {tail}")
+        flops = len(members) - len(tail)
+        print(f"check_place: chain {chain}: {flops} flops and {len(tail)} tile chains")
+    if len(tiles) != SCAN_CHAINS - 1:
+        problems.append(f"chain list holds {len(tiles)} tiles")
 
     # Count electrical violators
     electrical = read(folder, "electrical")

@@ -51,11 +51,42 @@ set grid_bump_size 16.0
 # Scan
 set scan_cell SDFHx1_ASAP7_75t_R
 set scan_enable scan_en
+set scan_chains 16
+set scan_tile_chains 4
+set scan_first_stage *first_stage*
 
 # Placement
 set place_density 0.85
 set place_dispatcher_cells u_dispatcher.*
+set place_spine_middle_cells {carrier_start_middle* 0.5 carrier_last_middle* 0.6}
 set place_repair_timing 1
 set place_repair_flavours {LVT}
 set place_max_wire_length 200
 set place_setup_margin 0
+
+# Clock tree
+set cts_corners {slow fast}
+set cts_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+
+# Give each clock gate a copy for every 8 of its registers, so that gated registers sit one gate below the tree's leaves
+set cts_gate_copy_sinks 8
+set cts_tap_cell BUFx24_ASAP7_75t_R
+set cts_delay_cell BUFx4_ASAP7_75t_R
+
+# Build without insertion delay where the tile's view gives more than a period, the mark of a view written before its tree
+set cts_tile_insertion_limit 941
+set cts_setup_margin 0
+set cts_hold_margin 5
+set cts_hold_buffer_percent 20
+
+# Routing
+set route_layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_congestion_iterations 50
+set route_end_iteration 64
+
+# Final
+set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -3,7 +3,9 @@
 source flow/top/config.tcl
 source flow/lib/asap7.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
 source flow/top/procs.tcl
+source flow/top/scan.tcl
 
 set build $::env(FLOW_BUILD)
 set views $::env(FLOW_TILE_VIEWS)
@@ -66,13 +68,45 @@ foreach member $members {
 }
 puts "Pinned [llength $members] dispatcher registers in [format %.1f [expr {$per_row * 1.62}]] um of the spine's west end"
 
+# Pin the spine's middle stage between the dispatcher and the store region, since the placer otherwise draws it west and leaves the carrier start a single long hop
+# Put the carrier's last tone further east, since its decrement from the store writer's count shares the first hop.
+set store_west [$core xMax]
+foreach sram [macros_by_master $sram_master] {
+    set store_west [expr {min($store_west, [[$sram getBBox] xMin])}]
+}
+set middle_rows [lrange $spine_rows [expr {[llength $spine_rows] / 2 - 1}] [expr {[llength $spine_rows] / 2}]]
+set middle_members {}
+foreach {pattern fraction} $place_spine_middle_cells {
+    set middle_x [expr {round([$core xMin] + $fraction * ($store_west - [$core xMin]))}]
+    set index 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        lassign [lindex $middle_rows [expr {$index % 2}]] y row
+        $inst setLocation [expr {$middle_x + ($index / 2) * $step}] $y
+        $inst setOrient [$row getOrient]
+        $inst setPlacementStatus LOCKED
+        lappend middle_members $inst
+        incr index
+    }
+    if {!$index} {
+        error "place: no cell matches $pattern"
+    }
+    puts "Pinned $index registers matching $pattern at x = [format %.1f [ord::dbu_to_microns $middle_x]] um"
+}
+
 # Place cells
 global_placement -timing_driven -density $place_density
-foreach member $members {
+foreach member [concat $members $middle_members] {
     $member setPlacementStatus PLACED
 }
 
 note "global placement done"
+
+# Stitch the scan chains
+top_scan_stitch $scan_chains $tile_master $scan_tile_chains core_clk fabric_clk $scan_first_stage $build/place/scan_chains.txt
+note "scan chains stitched"
 
 # Give each load of a constant a tie cell of its own
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L

@@ -127,3 +127,142 @@ proc cut_rows_in_box {x1 y1 x2 y2} {
     }
     return $cut
 }
+
+# Read the cells, the SRAM and the tile at each corner, one scene a corner
+proc top_read_corners {corners flavours folder tile_views} {
+    global asap7_dir sram_master tile_master
+    source $asap7_dir/liberty_suppressions.tcl
+
+    # Quiet the fast corner's arcs that the slow libraries name differently
+    suppress_message STA 1111
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [asap7_liberty $corner $flavours $folder] {
+            read_liberty -corner $corner $file
+        }
+        read_liberty -corner $corner $asap7_dir/lib/NLDM/$sram_master.lib
+        read_liberty -corner $corner $tile_views/${tile_master}_[dict get {slow ss typical tt fast ff} $corner].lib
+    }
+}
+
+# Read the cell LEFs of the repair flavours that the database lacks
+proc top_read_repair_lefs {flavours} {
+    foreach lef [lrange [asap7_lefs $flavours] 1 end] {
+        if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+            read_lef $lef
+        }
+    }
+}
+
+# Return the clock pins of a master's instances
+proc top_clock_pins {master pin} {
+    set pins {}
+    foreach inst [macros_by_master $master] {
+        lappend pins [$inst findITerm $pin]
+    }
+    return $pins
+}
+
+# Write the clock arrival of each macro clock pin against the mean of the top's flops, at each corner
+proc top_report_macro_arrivals {file clock pins} {
+    set means [lindex [::clock_arrival::measure $clock] 2]
+    set channel [open $file w]
+    puts $channel [format "%-48s %-6s %9s %9s %9s" pin corner arrival flops offset]
+    set worst 0.0
+    foreach iterm $pins {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins $name]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals $clock]} {
+            error "top_report_macro_arrivals: $clock does not reach $name"
+        }
+        dict for {corner seconds} [dict get $arrivals $clock] {
+            set arrival [expr {$seconds * 1e12}]
+            set mean [expr {[dict get $means $corner] * 1e12}]
+            set offset [expr {$arrival - $mean}]
+            set worst [expr {max($worst, abs($offset))}]
+            puts $channel [format "%-48s %-6s %9.1f %9.1f %9.1f" $name $corner $arrival $mean $offset]
+        }
+    }
+    puts $channel [format "largest offset %.1f ps" $worst]
+    close $channel
+    puts "[file tail $file]: largest offset from the mean flop arrival [format %.1f $worst] ps"
+}
+
+# Write the skew and insertion of each clock at each corner over the top's own flops
+proc top_report_clocks {file clocks} {
+    set channel [open $file w]
+    puts $channel [format "%-12s %-6s %9s %9s %9s %9s" clock corner min mean max skew]
+    foreach clock $clocks {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set times {}
+        dict for {pin corners} $pins {
+            dict for {corner seconds} $corners {
+                dict lappend times $corner [expr {$seconds * 1e12}]
+            }
+        }
+        dict for {corner values} $times {
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            puts $channel [format "%-12s %-6s %9.1f %9.1f %9.1f %9.1f" $clock $corner $low [expr {[dict get $means $corner] * 1e12}] $high [expr {$high - $low}]]
+        }
+    }
+    close $channel
+    puts [exec cat $file]
+}
+
+# Write wns, tns and the worst paths of each corner
+proc top_report_corners {folder corners} {
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $folder/setup_paths_$corner.txt
+        report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $folder/hold_paths_$corner.txt
+        set channel [open $folder/slack_$corner.txt w]
+        puts $channel "wns [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+        puts $channel "tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
+        puts $channel "whs [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+        puts $channel "setup_violators [sta::endpoint_violation_count max]"
+        close $channel
+        puts "$corner: [join [split [string trim [exec cat $folder/slack_$corner.txt]] \n] {, }]"
+    }
+}
+
+# Return the port behind a clock net through buffers, or nothing where a gate or a flop drives it
+proc top_clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Return the mean of the rise and fall max_clock_tree_path of a clock pin in a Liberty file
+proc top_liberty_insertion {file pin} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "top_liberty_insertion: no pin $pin in $file"
+    }
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);} [string range $text $start end] -> rise fall]} {
+        error "top_liberty_insertion: no max_clock_tree_path on $pin in $file"
+    }
+    return [expr {($rise + $fall) / 2.0}]
+}

@@ -6,7 +6,7 @@ TOP_CONFIG := flow/top/config.tcl
 TOP_SDC := constraints/sqrd_top.sdc
 TOP_SRAM := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 TOP_TILE := $(TOP_VIEWS)/sqrd_tile.lef $(TOP_VIEWS)/sqrd_tile_ss.lib
-TOP_LIBRARY := flow/top/procs.tcl flow/lib/asap7.tcl flow/lib/scan.tcl flow/lib/report.tcl
+TOP_LIBRARY := flow/top/procs.tcl flow/top/scan.tcl flow/top/clock_tree.tcl flow/lib/asap7.tcl flow/lib/scan.tcl flow/lib/report.tcl
 
 # Take the top's RTL from its design file, leaving out the tile's own modules, which the top reads as a black box
 TOP_RTL = $(shell $(PYTHON) -c 'import json; top = json.load(open("designs/sqrd_top.json"))["files"]; tile = json.load(open("designs/sqrd_tile.json"))["files"]; print(" ".join(f for f in top if f not in tile or f.startswith("rtl/common/")))')
@@ -14,7 +14,7 @@ TOP_RTL = $(shell $(PYTHON) -c 'import json; top = json.load(open("designs/sqrd_
 TOP_ENV = FLOW_BUILD=$(TOP_BUILD) FLOW_TILE_VIEWS=$(TOP_VIEWS) FLOW_TILE_LIB=$(TOP_VIEWS)/sqrd_tile_ss.lib THREADS=$(THREADS)
 TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(abspath $(TOP_VIEWS))/sqrd_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-early
+.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-final top-signoff
 
 # Synthesis, the tile and the SRAM as black boxes
 top-synth:
@@ -34,13 +34,15 @@ top-floorplan: top-synth
 			$(TOP_ENV) FLOW_CHECK_DB=$(TOP_BUILD)/floorplan/sqrd_top.odb $(OPENROAD) flow/top/check_floorplan.tcl > $(TOP_BUILD)/floorplan/reports/check.txt; \
 			status=$$?; cat $(TOP_BUILD)/floorplan/reports/check.txt; exit $$status'
 	@grep -E "^(PASS|FAIL|check_floorplan)" $(TOP_BUILD)/floorplan/reports/check.txt
+	@cmp -s $(TOP_BUILD)/floorplan/bump_sites.toml signoff/sqrd_top.bumps.toml || \
+		{ echo "top-floorplan: the bump sites differ from signoff/sqrd_top.bumps.toml; copy $(TOP_BUILD)/floorplan/bump_sites.toml there"; exit 1; }
 
 # Placement, repair and timing at the slow corner, then the picture and the report check
 top-place: top-floorplan
 	$(RUN_STAGE) place --dir $(TOP_BUILD)/place \
 		--inputs $(TOP_BUILD)/floorplan/sqrd_top.odb flow/top/place.tcl flow/top/picture.py flow/top/check_place.py $(TOP_SDC) \
 			$(TOP_CONFIG) $(TOP_LIBRARY) $(TOP_TILE) $(TOP_SRAM) \
-		--outputs sqrd_top.odb sqrd_top.def sqrd_top.png reports/setup_paths.txt reports/wns.txt reports/tns.txt reports/check.txt $(TOOL_VERSIONS) \
+		--outputs sqrd_top.odb sqrd_top.def sqrd_top.png scan_chains.txt reports/setup_paths.txt reports/wns.txt reports/tns.txt reports/check.txt $(TOOL_VERSIONS) \
 		-- bash -c '$(TOP_ENV) $(OPENROAD) flow/top/place.tcl && \
 			$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/place/sqrd_top.def $(TOP_BUILD)/place/sqrd_top.png $(TOP_LEFS) && \
 			$(PYTHON) flow/top/check_place.py $(TOP_BUILD)/place/reports > $(TOP_BUILD)/place/reports/check.txt; \
@@ -52,5 +54,44 @@ top-early: top-place
 	$(RUN_STAGE) early --dir $(TOP_BUILD)/early_stage \
 		--inputs $(TOP_BUILD)/place/sqrd_top.odb $(TOP_SDC) signoff/sqrd_top.toml signoff/sqrd_top.limits.toml designs/sqrd_top.json $(TOP_TILE) \
 		--outputs ../early/report.json $(TOOL_VERSIONS) \
-		-- signoff run signoff/sqrd_top.toml --early $(TOP_BUILD)/place/sqrd_top.odb --out $(TOP_BUILD)/early -j $(THREADS)
+		-- signoff run signoff/sqrd_top.toml -D build=$(TOP_BUILD) -D tile_views=$(TOP_VIEWS) --early $(TOP_BUILD)/place/sqrd_top.odb --out $(TOP_BUILD)/early -j $(THREADS)
 	@tail -3 $(TOP_BUILD)/early_stage/early.log
+
+TOP_CORNER_VIEWS := $(TOP_VIEWS)/sqrd_tile.lef $(TOP_VIEWS)/sqrd_tile_ss.lib $(TOP_VIEWS)/sqrd_tile_ff.lib
+TOP_STAGE_INPUTS := $(TOP_SDC) $(TOP_CONFIG) $(TOP_LIBRARY) $(TOP_CORNER_VIEWS) $(TOP_SRAM) flow/top/picture.py flow/top/check_stage.py
+TOP_TILE_GDS ?= $(wildcard $(BUILD)/flow_tile/final/sqrd_tile.gds)
+TOP_CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+
+# Run one stage of the top after placement: the script, any further command, the picture and the report check
+define top_stage
+	$(RUN_STAGE) $(1) --dir $(TOP_BUILD)/$(1) \
+		--inputs $(TOP_BUILD)/$(2)/sqrd_top.odb flow/top/$(1).tcl $(TOP_STAGE_INPUTS) $(3) \
+		--outputs sqrd_top.odb sqrd_top.png reports/check.txt $(4) $(TOOL_VERSIONS) \
+		-- bash -c '$(TOP_ENV) $(OPENROAD) flow/top/$(1).tcl && $(5) \
+			$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/$(1)/sqrd_top.def $(TOP_BUILD)/$(1)/sqrd_top.png $(TOP_LEFS) && \
+			$(PYTHON) flow/top/check_stage.py $(1) $(TOP_BUILD)/$(1)/reports > $(TOP_BUILD)/$(1)/reports/check.txt; \
+			status=$$?; cat $(TOP_BUILD)/$(1)/reports/check.txt; exit $$status'
+	@cat $(TOP_BUILD)/$(1)/reports/check.txt
+endef
+
+# Clock tree, repair at the slow and fast corners
+top-cts: top-place
+	$(call top_stage,cts,place,,sqrd_top.def reports/clocks.txt reports/tile_arrivals.txt reports/sram_arrivals.txt)
+
+# Global and detailed routing to M7
+top-route: top-cts
+	$(call top_stage,route,cts,,sqrd_top.def reports/global_route.txt reports/drc_count.txt)
+
+# Stream the GDS, the SRAM left empty since fakeram ships no layout, and the tile too until its GDS exists
+TOP_STREAM = $(PYTHON_EXE) flow/top/stream.py --def $(TOP_BUILD)/final/sqrd_top.def --top sqrd_top \
+	--out $(TOP_BUILD)/final/sqrd_top.gds --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	$(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(TOP_CELL_GDS) $(TOP_TILE_GDS)) \
+	--allow-empty "fakeram7_.*" $(if $(TOP_TILE_GDS),,--allow-empty sqrd_tile)
+
+# Fill, final views, extracted timing and the GDS
+top-final: top-route
+	$(call top_stage,final,route,flow/top/stream.py $(TOP_TILE_GDS),sqrd_top.def sqrd_top.v sqrd_top.gds reports/clocks.txt,$(TOP_STREAM) &&)
+
+# Full sign-off of the top in its own build folder
+top-signoff: top-final
+	signoff run signoff/sqrd_top.toml -D build=$(TOP_BUILD) -D tile_views=$(TOP_VIEWS) $(if $(TOP_TILE_GDS),-D tile_gds=$(TOP_TILE_GDS)) --out $(TOP_BUILD)/signoff -j $(THREADS)

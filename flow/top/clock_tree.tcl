@@ -1,0 +1,184 @@
+# Top clock tree procedures
+
+# Split a list of {x y iterm} into groups of at most a count, halving along the longer side
+proc top_split_sinks {sinks count} {
+    if {[llength $sinks] <= $count} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [top_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $count] [top_split_sinks [lrange $sorted $half end] $count]]
+}
+
+# Give each group of a clock gate's registers a copy of the gate beside them, so that the tree reaches the gates at its leaves
+proc top_clone_clock_gates {pattern count} {
+    set block [ord::get_db_block]
+    set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { expr {[string match $pattern [[$inst getMaster] getName]] ? $inst : ""} }] ?*]
+    set clones 0
+    foreach gate $gates {
+        set name [$gate getName]
+        set output [[$gate findITerm GCLK] getNet]
+        if {$output eq "NULL"} {
+            error "top_clone_clock_gates: $name drives nothing"
+        }
+
+        # Collect the registers behind the gate
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                set inst [$iterm getInst]
+                if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+                    error "top_clone_clock_gates: $name drives [$inst getName], not a register"
+                }
+                lassign [$inst getLocation] x y
+                lappend sinks [list $x $y $iterm]
+            }
+        }
+        set groups [top_split_sinks $sinks $count]
+
+        # Keep the first group on the gate and give each other group a copy
+        set inputs {}
+        foreach pin {CLK ENA SE} {
+            dict set inputs $pin [[$gate findITerm $pin] getNet]
+        }
+        foreach group $groups index [iota [llength $groups]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+            if {$index == 0} {
+                $gate setLocation $x $y
+                continue
+            }
+            set clone [odb::dbInst_create $block [$gate getMaster] "${name}_copy_$index"]
+            dict for {pin net} $inputs {
+                [$clone findITerm $pin] connect $net
+            }
+            set net [odb::dbNet_create $block "[$output getName]_copy_$index"]
+            [$clone findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+    }
+    puts "Cloned [llength $gates] clock gates into $clones copies of at most $count registers each"
+}
+
+# Split the clock port's loads between two taps, one over the spine and one in the store region, and return the taps' nets
+proc top_build_trunk {clock store_x tap_cell} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set root [[$block findBTerm $clock] getNet]
+    set store_left [ord::microns_to_dbu $store_x]
+    set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    set places [dict create \
+        spine [list [expr {([$core xMin] + $store_left) / 2}] $middle_y] \
+        store [list [expr {($store_left + [$core xMax]) / 2}] $middle_y]]
+    set nets {}
+    set counts {}
+    foreach region {spine store} {
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] "${clock}_${region}_tap"]
+        set net [odb::dbNet_create $block "${clock}_${region}"]
+        $net setSigType CLOCK
+        [$tap findITerm Y] connect $net
+        lassign [dict get $places $region] x y
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        dict set nets $region $net
+        dict set counts $region 0
+    }
+
+    # Move each load to the tap of its region
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set region [expr {[$box xMin] < $store_left ? "spine" : "store"}]
+        $iterm disconnect
+        $iterm connect [dict get $nets $region]
+        dict incr counts $region
+    }
+    foreach region {spine store} {
+        [[$block findInst "${clock}_${region}_tap"] findITerm A] connect $root
+    }
+    puts "Trunk of $clock: [dict get $counts spine] loads on the spine tap, [dict get $counts store] on the store tap"
+    return [dict values $nets]
+}
+
+# Return the nets that clock gates drive
+proc top_gated_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm GCLK] getNet]
+        }
+    }
+    return $nets
+}
+
+# Return the mean clock arrival of the registers behind a net, through buffers and clock gates, at one corner
+proc top_mean_behind {net clock corner} {
+    set total 0.0
+    set count 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(BUF|ICG)} [$master getName]]} {
+                set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set pin [get_pins "[$inst getName]/CLK"]
+                set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                if {[dict exists $arrivals $clock $corner]} {
+                    set total [expr {$total + [dict get $arrivals $clock $corner]}]
+                    incr count
+                }
+            }
+        }
+    }
+    if {!$count} {
+        error "top_mean_behind: no register behind [$net getName]"
+    }
+    return [expr {$total / $count * 1e12}]
+}
+
+# Delay the earlier tap by buffers in front of it until both taps' registers meet within a step
+proc top_balance_trunk {clock corner delay_cell} {
+    set block [ord::get_db_block]
+    set spine [[[$block findInst "${clock}_spine_tap"] findITerm Y] getNet]
+    set store [[[$block findInst "${clock}_store_tap"] findITerm Y] getNet]
+    for {set step 0} {$step < 20} {incr step} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set spine_mean [top_mean_behind $spine $clock $corner]
+        set store_mean [top_mean_behind $store $clock $corner]
+        puts [format "Trunk of %s at %s: spine %.1f ps, store %.1f ps" $clock $corner $spine_mean $store_mean]
+        set early [expr {$spine_mean < $store_mean ? "spine" : "store"}]
+        set gap [expr {abs($spine_mean - $store_mean)}]
+        if {$gap < 15.0} {
+            break
+        }
+        set tap [$block findInst "${clock}_${early}_tap"]
+        lassign [$tap getLocation] x y
+        insert_buffer -buffer_cell $delay_cell -net [[[$tap findITerm A] getNet] getName] -load_pins [list "[$tap getName]/A"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "${clock}_${early}_delay_$step"
+    }
+    detailed_placement
+}

@@ -1,0 +1,52 @@
+# Top final database
+
+source flow/top/config.tcl
+source flow/lib/asap7.tcl
+source flow/lib/report.tcl
+source flow/top/procs.tcl
+
+set build $::env(FLOW_BUILD)
+set views $::env(FLOW_TILE_VIEWS)
+set reports $build/final/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Read the routed design
+report_step "read"
+read_db $build/route/$design.odb
+top_read_repair_lefs $place_repair_flavours
+top_read_corners $cts_corners [concat $flavours $place_repair_flavours] $build/lib $views
+
+# Fill every gap in the rows
+# Plain fillers only, since decap cells placed after routing can break spacing to the wires.
+report_step "fill"
+filler_placement $final_fill_cells
+check_placement -verbose
+
+# Connect the fill to the supplies
+global_connect
+
+# Write the final views
+report_step "write"
+write_db $build/final/$design.odb
+write_def $build/final/$design.def
+write_verilog $build/final/$design.v
+write_verilog -include_pwr_gnd $build/final/${design}_power.v
+
+# Time the routed design from extracted parasitics
+report_step "timing"
+set ::clock_tree_built 1
+read_sdc $sdc_file
+define_process_corner -ext_model_index 0 $asap7_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+write_spef $build/final/$design.spef
+foreach corner $cts_corners {
+    read_spef -corner $corner $build/final/$design.spef
+}
+report_timing_summary $reports
+top_report_corners $reports $cts_corners
+top_report_clocks $reports/clocks.txt {core_clk fabric_clk}
+top_report_macro_arrivals $reports/tile_arrivals.txt core_clk [top_clock_pins $tile_master core_clk]
+top_report_macro_arrivals $reports/sram_arrivals.txt core_clk [top_clock_pins $sram_master clk]
+report_floorplan $reports/floorplan.txt
+report_step "written $build/final/$design.odb"

@@ -1,0 +1,64 @@
+# Top routing
+
+source flow/top/config.tcl
+source flow/lib/asap7.tcl
+source flow/lib/report.tcl
+source flow/top/procs.tcl
+
+set build $::env(FLOW_BUILD)
+set views $::env(FLOW_TILE_VIEWS)
+set reports $build/route/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Read the design at the slow and fast corners
+report_step "read"
+read_db $build/cts/$design.odb
+top_read_repair_lefs $place_repair_flavours
+top_read_corners $cts_corners [concat $flavours $place_repair_flavours] $build/lib $views
+set ::clock_tree_built 1
+read_sdc $sdc_file
+asap7_set_rc
+set_wire_rc -clock -layer $cts_wire_layer
+set_dont_use $asap7_dont_use
+
+# Route globally with less room on the crowded low layers
+report_step "global route"
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+tee -file $reports/global_route.txt [list global_route -guide_file $build/route/route.guide -congestion_iterations $route_congestion_iterations \
+    -congestion_report_file $reports/congestion.rpt -verbose]
+estimate_parasitics -global_routing
+top_report_corners $reports $cts_corners
+foreach corner $cts_corners {
+    file rename -force $reports/slack_$corner.txt $reports/slack_${corner}_global.txt
+}
+
+# Repair antennas, which the ASAP7 rules rarely raise
+report_step "antennas"
+set antennas [check_antennas -report_file $reports/antenna_global.txt]
+puts "Antenna violations after global routing: $antennas"
+if {$antennas} {
+    error "route: $antennas antenna violations, and ASAP7 has no diode cell to repair them"
+}
+
+# Route in detail
+report_step "detailed route"
+detailed_route -output_drc $reports/drc.rpt -output_maze $build/route/maze.log \
+    -droute_end_iter $route_end_iteration -verbose 1
+set markers [detailed_route_num_drvs]
+puts "Router violations: $markers"
+
+# Report at global-route estimates of the routed nets
+report_step "report"
+check_antennas -report_file $reports/antenna.txt
+write_db $build/route/$design.odb
+write_def $build/route/$design.def
+report_timing_summary $reports
+report_floorplan $reports/floorplan.txt
+set channel [open $reports/drc_count.txt w]
+puts $channel "router_violations $markers"
+close $channel
+report_step "written $build/route/$design.odb"

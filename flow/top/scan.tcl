@@ -1,0 +1,214 @@
+# Top scan chains
+
+# Return the clock port behind a flop's clock pin, through clock gates and buffers
+proc top_scan_domain {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {$net eq "NULL"} {
+            error "top_scan_domain: [$flop getName] has an open clock"
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "top_scan_domain: no driver on [$net getName]"
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            error "top_scan_domain: can't trace the clock through [$driver getName]"
+        }
+        set net [$input getNet]
+    }
+    error "top_scan_domain: clock of [$flop getName] is too deep"
+}
+
+# Return the flop that a synchronizer's first stage feeds, through inverters and buffers
+proc top_scan_second_stage {first} {
+    set nets [list [[$first findITerm QN] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {$inst eq $first || ![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+                    return $inst
+                }
+                if {![[$inst getMaster] isSequential]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    error "top_scan_stitch: no second stage after [$first getName]"
+}
+
+# Put each synchronizer's second stage right after its first, so that a first stage feeds no other flop
+proc top_scan_pair_synchronizers {ordered pattern} {
+    set seconds {}
+    foreach flop $ordered {
+        if {[string match $pattern [$flop getName]]} {
+            set second [top_scan_second_stage $flop]
+            if {[lsearch -exact $ordered $second] < 0} {
+                error "top_scan_stitch: [$second getName] is on another chain than [$flop getName]"
+            }
+            dict set seconds $flop $second
+        }
+    }
+    set paired {}
+    set moved [dict values $seconds]
+    foreach flop $ordered {
+        if {$flop in $moved} {
+            continue
+        }
+        lappend paired $flop
+        if {[dict exists $seconds $flop]} {
+            lappend paired [dict get $seconds $flop]
+        }
+    }
+    return $paired
+}
+
+# Link one element's scan input to the net before it, and return the element's scan output net
+proc top_scan_link {input output previous name} {
+    set block [ord::get_db_block]
+    set old [$input getNet]
+    if {$old ne $previous} {
+        if {$old ne "NULL"} {
+            $input disconnect
+            scan_remove_dangling $old
+        }
+        $input connect $previous
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $output connect $net
+    }
+    return $net
+}
+
+# Stitch the tiles' chains and the top's flops into the top's chains, one clock domain a chain
+# Put each tile's chains first, where the RTL may already join them to the chain's scan input, so that no tile input differs from the RTL.
+proc top_scan_stitch {chains tile_master tile_chains core_clock fabric_clock first_stage_pattern chain_file} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+    # Sort the flops by clock domain
+    set domains [dict create $core_clock {} $fabric_clock {}]
+    foreach flop [scan_flops] {
+        if {[$flop findITerm SI] eq "NULL"} {
+            error "top_scan_stitch: [$flop getName] has no scan input"
+        }
+        set domain [top_scan_domain $flop]
+        if {![dict exists $domains $domain]} {
+            error "top_scan_stitch: [$flop getName] is clocked from $domain"
+        }
+        dict lappend domains $domain $flop
+    }
+    set tiles [sort_by_index [macros_by_master $tile_master]]
+    set core_chains [expr {$chains - 1}]
+    if {[llength $tiles] != $core_chains} {
+        error "top_scan_stitch: [llength $tiles] tiles for $core_chains chains on $core_clock"
+    }
+    puts "Scan: [llength [dict get $domains $core_clock]] flops on $core_clock, [llength [dict get $domains $fabric_clock]] on $fabric_clock, [llength $tiles] tiles"
+
+    # Give each core chain its tile and a strip of the core flops, west to east; the fabric flops take the last chain
+    set keyed [lsort -integer -index 0 [lmap flop [dict get $domains $core_clock] { list [lindex [$flop getLocation] 0] $flop }]]
+    set count [llength $keyed]
+    set members {}
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set first [expr {$chain * $count / $core_chains}]
+        set last [expr {($chain + 1) * $count / $core_chains - 1}]
+        lappend members [lmap item [lrange $keyed $first $last] { lindex $item 1 }]
+    }
+    lappend members [dict get $domains $fabric_clock]
+
+    # Move each synchronizer's second stage onto its first stage's chain
+    set chain_of {}
+    foreach group $members chain [iota $chains] {
+        foreach flop $group {
+            dict set chain_of $flop $chain
+        }
+    }
+    foreach group $members chain [iota $chains] {
+        foreach flop $group {
+            if {![string match $first_stage_pattern [$flop getName]]} {
+                continue
+            }
+            set second [top_scan_second_stage $flop]
+            set other [dict get $chain_of $second]
+            if {$other != $chain} {
+                set others [lindex $members $other]
+                lset members $other [lreplace $others [lsearch -exact $others $second] [lsearch -exact $others $second]]
+                lset members $chain [concat [lindex $members $chain] [list $second]]
+                dict set chain_of $second $chain
+            }
+        }
+    }
+
+    set channel [open $chain_file w]
+    puts $channel "chain order instance tile_chain"
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set ordered [top_scan_pair_synchronizers [scan_serpentine [lindex $members $chain] $row_height] $first_stage_pattern]
+        set previous [scan_port_net "scan_in\[$chain\]"]
+        set order 0
+
+        # Link the tile's chains in turn
+        set tile_flops 0
+        if {$chain < $core_chains} {
+            set tile [lindex $tiles $chain]
+            for {set tile_chain 0} {$tile_chain < $tile_chains} {incr tile_chain} {
+                set input [$tile findITerm "scan_in\[$tile_chain\]"]
+                set output [$tile findITerm "scan_out\[$tile_chain\]"]
+                if {$input eq "NULL" || $output eq "NULL"} {
+                    error "top_scan_stitch: [$tile getName] has no scan pins for chain $tile_chain"
+                }
+                set previous [top_scan_link $input $output $previous "[$tile getName]_scan_out_$tile_chain"]
+                puts $channel "$chain $order [string map {\\ {}} [$tile getName]] $tile_chain"
+                incr order
+            }
+            set tile_flops $tile_chains
+        }
+
+        # Link the flops
+        foreach flop $ordered {
+            set previous [top_scan_link [$flop findITerm SI] [$flop findITerm QN] $previous "[$flop getName]_scan_out"]
+            puts $channel "$chain $order [string map {\\ {}} [$flop getName]] -"
+            incr order
+        }
+
+        # Drive the scan output
+        set out [$block findBTerm "scan_out\[$chain\]"]
+        if {$out eq "NULL"} {
+            error "top_scan_stitch: no port scan_out\[$chain\]"
+        }
+        set old [$out getNet]
+        if {$old ne "NULL"} {
+            $out disconnect
+            scan_remove_dangling $old
+        }
+        $out connect $previous
+        if {[llength $ordered] && [string match $first_stage_pattern [[lindex $ordered end] getName]]} {
+            error "top_scan_stitch: chain $chain ends on a synchronizer's first stage"
+        }
+        puts "Chain $chain: [llength $ordered] flops and $tile_flops tile chains from scan_in\[$chain\] to scan_out\[$chain\]"
+    }
+    close $channel
+}
