@@ -13,6 +13,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/top/top.mk
+include flow/signoff.mk
 
 # Continuous integration
 test:
@@ -20,7 +21,9 @@ test:
 
 test-function: lock signoff-function model-check
 
-test-flow: tile-check tile-vtmix tile-early top-synth top-early-synth
+# Check the top against the placed tile's views, since CI stops the tile at placement
+test-flow:
+	$(MAKE) tile-check tile-vtmix tile-early top-early-synth TOP_VIEWS=$(BUILD)/sqrd_tile/views_placed TOP_VIEWS_TARGET=tile-views-placed
 
 # Locked limits
 lock:
@@ -42,5 +45,7 @@ mutants-top:
 
 # Constraints of the top on its synthesized netlist
 top-early-synth: top-synth
-	signoff run signoff/sqrd_top.toml --early $(BUILD)/sqrd_top/synth/sqrd_top.v --out $(BUILD)/sqrd_top/early_synth -j $(THREADS)
-top-synth: tile-views
+	signoff run signoff/sqrd_top.toml -D tile_views=$(TOP_VIEWS) --early $(BUILD)/sqrd_top/synth/sqrd_top.v --out $(BUILD)/sqrd_top/early_synth -j $(THREADS)
+
+TOP_VIEWS_TARGET ?= tile-views
+top-synth: $(TOP_VIEWS_TARGET)
