@@ -682,10 +682,15 @@ The die is larger than the plan's 1,100 x 170 um because the tile is.
 Clock tree
 ~~~~~~~~~~
 
-The tile's tree is planned for 941 ps with M5 wire settings. At the top, the
-tiles' clock pins are balanced by the latency in their Liberty against the
-top's own flops, and the SRAMs' clock pins hang on the register tree. No
-tree has been built yet.
+The tile's tree is built from LVT buffers for 941 ps with M5 wire settings,
+and setup and hold are repaired after it at the slow and fast corners with
+10 ps of hold margin. At the top, the tiles' clock pins are balanced by the
+latency in their Liberty against the top's own flops, and the SRAMs' clock
+pins are taken off before the tree and hung on its nearest leaf after it.
+The flow gives each of the top's clock gates a copy for every eight of its
+registers, so that gated registers sit one gate below the leaves, and feeds
+the spine and the store region from a tap buffer each, delaying the earlier
+tap until their arrivals meet.
 
 Verification
 ------------

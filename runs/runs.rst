@@ -3,9 +3,9 @@ Runs
 
 Each row is a run that decided something. Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) in ``func`` mode, with 5% derates and 28 ps of
-uncertainty, on placement parasitics and ideal clocks. No run has reached
-clock tree synthesis or routing, so overflow and DRC counts are not yet
-measured. Cell counts leave out fill and tap cells.
+uncertainty, on placement parasitics and ideal clocks up to placement, and with
+propagated clocks after the tree. No run has finished detailed routing, so
+no DRC count is measured yet. Cell counts leave out fill and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +109,39 @@ measured. Cell counts leave out fill and tap cells.
      - not run
      - 55,695
      - 62.4%
+   * - tile-cts-1
+     - a01ede6
+     - tile
+     - global route
+     - -70.6
+     - -24.5
+     - +6.1
+     - 0
+     - not run
+     - 60,701
+     - 66.3%
+   * - top-place-3
+     - 8132ff3
+     - top
+     - placement
+     - -59.0
+     - -0.10
+     - 26.6
+     - not run
+     - not run
+     - 28,146
+     - 74.7%
+   * - top-cts-1
+     - 8132ff3
+     - top
+     - global route
+     - not repaired
+     - not repaired
+     - not repaired
+     - 0
+     - not run
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -122,3 +155,6 @@ The records give the cause and the fix of each.
    records/top-place-2
    records/tile-place-4
    records/tile-place-5
+   records/tile-cts-1
+   records/top-place-3
+   records/top-cts-1
