@@ -142,6 +142,17 @@ no DRC count is measured yet. Cell counts leave out fill and tap cells.
      - not run
      - 
      - 
+   * - top-place-4
+     - the commit after fad8836
+     - top
+     - placement
+     - -38.8
+     - -0.04
+     - 26.6
+     - not run
+     - not run
+     - 28,177
+     - 74.7%
 
 The records give the cause and the fix of each.
 
@@ -158,3 +169,4 @@ The records give the cause and the fix of each.
    records/tile-cts-1
    records/top-place-3
    records/top-cts-1
+   records/top-place-4

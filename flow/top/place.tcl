@@ -139,6 +139,11 @@ if {$place_repair_timing} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
     detailed_placement
+
+    # Repair slew again, since setup repair leaves some long nets unbuffered
+    estimate_parasitics -placement
+    repair_design -max_wire_length $place_max_wire_length
+    detailed_placement
 }
 check_placement -verbose
 note "timing repair done"

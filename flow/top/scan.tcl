@@ -85,6 +85,36 @@ proc top_scan_pair_synchronizers {ordered pattern} {
     return $paired
 }
 
+# Move the flop nearest a pin to the end of a chain, leaving synchronizer pairs together
+# The last flop drives the scan output pin in func mode too, where the pin's output budget times it.
+proc top_scan_end_near_pin {ordered pin first_stage_pattern} {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set best_distance 0
+    set previous ""
+    set index 0
+    foreach flop $ordered {
+        set paired [expr {$previous ne "" && [string match $first_stage_pattern [$previous getName]]}]
+        if {![string match $first_stage_pattern [$flop getName]] && !$paired} {
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        set previous $flop
+        incr index
+    }
+    if {$best < 0} {
+        return $ordered
+    }
+    set flop [lindex $ordered $best]
+    return [concat [lreplace $ordered $best $best] [list $flop]]
+}
+
 # Link one element's scan input to the net before it, and return the element's scan output net
 proc top_scan_link {input output previous name} {
     set block [ord::get_db_block]
@@ -167,6 +197,11 @@ proc top_scan_stitch {chains tile_master tile_chains core_clock fabric_clock fir
     puts $channel "chain order instance tile_chain"
     for {set chain 0} {$chain < $chains} {incr chain} {
         set ordered [top_scan_pair_synchronizers [scan_serpentine [lindex $members $chain] $row_height] $first_stage_pattern]
+        set out [$block findBTerm "scan_out\[$chain\]"]
+        if {$out eq "NULL"} {
+            error "top_scan_stitch: no port scan_out\[$chain\]"
+        }
+        set ordered [top_scan_end_near_pin $ordered $out $first_stage_pattern]
         set previous [scan_port_net "scan_in\[$chain\]"]
         set order 0
 
@@ -195,10 +230,6 @@ proc top_scan_stitch {chains tile_master tile_chains core_clock fabric_clock fir
         }
 
         # Drive the scan output
-        set out [$block findBTerm "scan_out\[$chain\]"]
-        if {$out eq "NULL"} {
-            error "top_scan_stitch: no port scan_out\[$chain\]"
-        }
         set old [$out getNet]
         if {$old ne "NULL"} {
             $out disconnect
