@@ -143,7 +143,7 @@ no DRC count is measured yet. Cell counts leave out fill and tap cells.
      - 
      - 
    * - top-place-4
-     - the commit after fad8836
+     - ae97527
      - top
      - placement
      - -38.8
