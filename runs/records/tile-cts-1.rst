@@ -60,5 +60,8 @@ nets.
 The clock gates' enables lose about 180 ps at SS, because a gate's clock
 pin is reached before its registers' pins, and the store's word 7 gate
 fails by 30 ps after the tree. Detailed routing was stopped in its first
-pass after 28 minutes, at 50% with 8,682 markers. No DRC count, GDS, views
+pass after 28 minutes, at 50% with 8,682 markers. A second run from the
+same database reached 60% of its first pass after 38 minutes with 17,187
+markers and was stopped too, so routing does not converge at this
+utilization and these layer adjustments. No DRC count, GDS, views
 or sign-off run exist for the tile yet.
