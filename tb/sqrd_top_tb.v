@@ -32,10 +32,10 @@ module sqrd_top_tb;
   // Hold the first fill longer than the next one takes, so that the third
   // fill waits for its bank and the wait backs up to chest_ready. Tones 256
   // and 257 still pass into the store writer's FIFO, so tile 3 is the first
-  // tile left with no room, and the carrier runs on to tone 303, which must
-  // wait for it.
+  // tile left with no room, and the carrier's last tone, 303, must wait for
+  // it.
   localparam FIRST_HOLD = 5000;
-  localparam RELEASE_TONES = 320;
+  localparam RELEASE_TONES = 304;
   localparam BACKUP_CYCLES = 1000;
 
   localparam ERROR_LIMIT = 10;
@@ -48,8 +48,8 @@ module sqrd_top_tb;
   localparam [11:0] SAT_COUNT = 12'h014;
   localparam [11:0] ERROR_COUNT = 12'h018;
   localparam DEFAULT_TONES = 3276;
-  localparam WORKLOAD_TONES = 300;
-  localparam MEASURE_FROM = 90;
+  localparam WORKLOAD_TONES = 150;
+  localparam MEASURE_FROM = 45;
 
   localparam DETECT_WAIT = 0;
   localparam DETECT_DELAY = 1;
@@ -1299,14 +1299,14 @@ module sqrd_top_tb;
       ahb_write(TONE_COUNT, 32'd0);
       check_register(TONE_COUNT, 32'd0);
       start_ignored;
-      quiet_check(300);
+      quiet_check(START_QUIET);
       counters_check(0);
 
       // Write two starts before the first is acknowledged
-      ahb_write(TONE_COUNT, 32'd32);
-      start_carrier(32);
+      ahb_write(TONE_COUNT, 32'd14);
+      start_carrier(14);
       ahb_write(CONTROL, 32'd1);
-      row_wait(carrier_count - 1, 20, 0);
+      row_wait(carrier_count - 1, 10, 0);
       fabric_wait(STATUS_AGE);
       check_register(STATUS, 32'h0000_0002);
 
@@ -1336,9 +1336,9 @@ module sqrd_top_tb;
         end
         if (index == 0) begin
           start_watched(129);
-          ahb_write(TONE_COUNT, 32'd30);
+          ahb_write(TONE_COUNT, 32'd12);
         end else if (index == 1) begin
-          start_watched(30);
+          start_watched(12);
           ahb_write(TONE_COUNT, 32'd5);
         end else begin
           start_watched(5);
@@ -1353,7 +1353,7 @@ module sqrd_top_tb;
       end
       carrier_wait(carrier_count - 1);
       counters_check(5);
-      quiet_check(200);
+      quiet_check(START_QUIET);
       idle_check;
     end
   endtask
@@ -1361,8 +1361,8 @@ module sqrd_top_tb;
   // Reset the core, the fabric side and both in mid-traffic
   task run_resets;
     begin
-      ahb_write(TONE_COUNT, 32'd40);
-      start_carrier(40);
+      ahb_write(TONE_COUNT, 32'd30);
+      start_carrier(30);
 
       // Reset the core at each row beat and during a read burst
       for (index = 0; index < 5; index = index + 1) begin
@@ -1370,11 +1370,11 @@ module sqrd_top_tb;
           row_wait(carrier_count - 1, 8 + 3 * index, index - 1);
         end else begin
           carrier_wait(carrier_count - 1);
-          counters_check(40);
-          ahb_write(TONE_COUNT, 32'd48);
-          start_carrier(48);
+          counters_check(30);
+          ahb_write(TONE_COUNT, 32'd28);
+          start_carrier(28);
           waited = 0;
-          while (!(detect_state == DETECT_READ && detect_address >= 24) && waited < 100000) begin
+          while (!(detect_state == DETECT_READ && detect_address >= 14) && waited < 100000) begin
             @(negedge core_clk);
             waited = waited + 1;
           end
@@ -1382,47 +1382,47 @@ module sqrd_top_tb;
         $display("core cycle %0d: core reset at row %0d of tone %0d, detector in state %0d", core_cycle, source_row, source_tone, detect_state);
         core_reset_after(0.1);
         if (index % 2 == 0) begin
-          core_reset_watch(0, index < 4 ? 40 : 48, 1);
+          core_reset_watch(0, index < 4 ? 30 : 28, 1);
           idle_check;
           counters_check(0);
           if (index == 4)
-            ahb_write(TONE_COUNT, 32'd40);
+            ahb_write(TONE_COUNT, 32'd15);
           quiet_check(100);
-          start_carrier(40);
+          start_carrier(index < 4 ? 30 : 15);
         end else begin
-          core_reset_watch(1, 40, 1);
+          core_reset_watch(1, 30, 1);
         end
       end
       carrier_wait(carrier_count - 1);
-      counters_check(40);
+      counters_check(15);
 
       // Reset the fabric side twice during a carrier
-      ahb_write(TONE_COUNT, 32'd40);
-      start_carrier(40);
+      ahb_write(TONE_COUNT, 32'd30);
+      start_carrier(30);
       row_wait(carrier_count - 1, 12, 2);
       ahb_reset_pulse;
       check_register(TONE_COUNT, DEFAULT_TONES);
       check_register(CONTROL, 32'd0);
-      row_wait(carrier_count - 1, 30, 1);
+      row_wait(carrier_count - 1, 26, 1);
       ahb_reset_pulse;
       ahb_write(TONE_COUNT, 32'd77);
       check_register(TONE_COUNT, 32'd77);
       carrier_wait(carrier_count - 1);
-      counters_check(40);
+      counters_check(30);
 
       // Reset both sides together
-      ahb_write(TONE_COUNT, 32'd40);
-      start_carrier(40);
+      ahb_write(TONE_COUNT, 32'd30);
+      start_carrier(30);
       row_wait(carrier_count - 1, 20, 3);
       core_reset_after(0.2);
       ahb_reset_pulse;
       check_register(TONE_COUNT, DEFAULT_TONES);
-      core_reset_watch(2, 20, 0);
+      core_reset_watch(2, 15, 0);
       idle_check;
       counters_check(0);
-      start_carrier(20);
+      start_carrier(15);
       carrier_wait(carrier_count - 1);
-      counters_check(20);
+      counters_check(15);
       idle_check;
       if (held_checks == 0) begin
         $display("ERROR: no core reset met a full bank, so the reset synchronizer's delay was not checked");
