@@ -83,11 +83,84 @@ proc eco_check_wires {} {
     puts "ECO: every signal net has its wire"
 }
 
+# Return the names of the buffers, inverters and clock gates that carry a clock to the registers
+proc eco_clock_cells {} {
+    set cells {}
+    set nets {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+                continue
+            }
+            dict set cells [$inst getName] 1
+            set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                lappend nets [$input getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+# Return the cells of a path that a Vt swap may touch, each with its output pin, leaving out registers, clock gates and the clock network
+proc eco_path_cells {path clock_cells} {
+    set cells {}
+    foreach pin [$path pins] {
+        if {[sta::pin_direction $pin] ne "output" || [string first / [get_full_name $pin]] < 0} {
+            continue
+        }
+
+        # Map the pin to its instance directly, since the database escapes the brackets in hierarchical names and a search by name misses them
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [dict exists $clock_cells [$inst getName]]} {
+            continue
+        }
+        if {[[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend cells [list $inst $pin]
+    }
+    return $cells
+}
+
+# Return a master one flavour along a list of flavours, or NULL at its end
+proc eco_next_flavour {master order} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base flavour]} {
+        return NULL
+    }
+    set index [lsearch -exact $order $flavour]
+    if {$index < 0 || $index + 1 >= [llength $order]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $base[lindex $order [expr {$index + 1}]]]
+}
+
 # Swap the cells of the failing setup paths one Vt faster, round by round, and undo a round that eats the hold margin
 # OpenROAD's repair on a routed database strips the wires of the nets that it touches, while a swap between flavours keeps every wire.
-proc eco_vt_upgrade {setup_margin hold_margin max_rounds slvt_limit} {
+# The clock network keeps its flavours, since a swap there moves the tile's insertion delay and the arrivals of thousands of paths.
+proc eco_vt_upgrade {setup_margin hold_margin max_rounds slvt_limit slow_guard} {
     set block [ord::get_db_block]
-    set faster {R L L SL}
+    set clock_cells [eco_clock_cells]
+    puts "ECO: [dict size $clock_cells] clock network cells keep their flavour"
 
     # Hold may start below its margin, at a top whose tree is not balanced yet, and a round may then not make it worse
     set hold_floor [expr {min($hold_margin, [sta::worst_slack_cmd min] * 1e12)}]
@@ -101,17 +174,12 @@ proc eco_vt_upgrade {setup_margin hold_margin max_rounds slvt_limit} {
         # Collect the data path cells that have a faster flavour
         set swaps {}
         foreach end $ends {
-            foreach pin [[$end path] pins] {
-                set name [get_full_name $pin]
-                set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-                if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} {
+            foreach cell [eco_path_cells [$end path] $clock_cells] {
+                set inst [lindex $cell 0]
+                if {[dict exists $swaps [$inst getName]]} {
                     continue
                 }
-                set master [[$inst getMaster] getName]
-                if {[[$inst getMaster] isSequential] || [string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
-                    continue
-                }
-                set target [[ord::get_db] findMaster $base[dict get $faster $flavour]]
+                set target [eco_next_flavour [$inst getMaster] {R L SL}]
                 if {$target ne "NULL"} {
                     dict set swaps [$inst getName] [list $inst [$inst getMaster] $target]
                 }
@@ -121,29 +189,51 @@ proc eco_vt_upgrade {setup_margin hold_margin max_rounds slvt_limit} {
             puts "ECO: no faster flavour left on the failing paths"
             return
         }
-
-        # Swap, then undo the swaps on the paths whose hold falls under its floor
         dict for {name swap} $swaps {
             lassign $swap inst old new
             $inst swapMaster $new
         }
+
+        # Mend each hold path under its floor, first by slowing a cell with setup slack to spare, else by undoing one of this round's swaps
         set undone 0
-        for {set pass 0} {$pass < 5} {incr pass} {
-            set before $undone
-            foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 10 -slack_max $hold_floor] {
-                foreach pin [[$end path] pins] {
-                    set name [get_full_name $pin]
-                    set name [string range $name 0 [expr {[string last / $name] - 1}]]
+        set slowed {}
+        for {set pass 0} {$pass < 10} {incr pass} {
+            set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_floor]
+            if {![llength $hold_ends]} {
+                break
+            }
+
+            # Collect the cells of every path before any swap, since a swap invalidates the path objects
+            set hold_paths [lmap end $hold_ends { eco_path_cells [$end path] $clock_cells }]
+            foreach path_cells $hold_paths {
+                set best ""
+                set best_slack 0.0
+                set swapped ""
+                foreach cell $path_cells {
+                    lassign $cell inst pin
+                    set name [$inst getName]
                     if {[dict exists $swaps $name]} {
-                        lassign [dict get $swaps $name] inst old new
-                        $inst swapMaster $old
-                        dict unset swaps $name
-                        incr undone
+                        set swapped $name
+                        continue
+                    }
+                    if {[dict exists $slowed $name] || [eco_next_flavour [$inst getMaster] {SL L R}] eq "NULL"} {
+                        continue
+                    }
+                    set slack [get_property $pin slack_max]
+                    if {$slack > $setup_margin + $slow_guard && $slack > $best_slack} {
+                        set best $inst
+                        set best_slack $slack
                     }
                 }
-            }
-            if {$undone == $before} {
-                break
+                if {$best ne ""} {
+                    dict set slowed [$best getName] [list $best [$best getMaster]]
+                    $best swapMaster [eco_next_flavour [$best getMaster] {SL L R}]
+                } elseif {$swapped ne ""} {
+                    lassign [dict get $swaps $swapped] inst old new
+                    $inst swapMaster $old
+                    dict unset swaps $swapped
+                    incr undone
+                }
             }
         }
 
@@ -162,10 +252,15 @@ proc eco_vt_upgrade {setup_margin hold_margin max_rounds slvt_limit} {
                 lassign $swap inst old new
                 $inst swapMaster $old
             }
+            dict for {name entry} $slowed {
+                lassign $entry inst old
+                $inst swapMaster $old
+            }
             puts [format "ECO: round %d undone, hold %.1f ps, SLVT %d of %d cells" $round $hold $slvt $cells]
             return
         }
-        puts [format "ECO: round %d swapped %d cells and undid %d for hold, setup %.1f ps, hold %.1f ps" $round [dict size $swaps] $undone [expr {[sta::worst_slack_cmd max] * 1e12}] $hold]
+        puts [format "ECO: round %d swapped %d cells faster, %d slower for hold, undid %d, setup %.1f ps, hold %.1f ps" \
+            $round [dict size $swaps] [dict size $slowed] $undone [expr {[sta::worst_slack_cmd max] * 1e12}] $hold]
         if {![dict size $swaps]} {
             return
         }

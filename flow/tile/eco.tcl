@@ -35,7 +35,7 @@ cts_report_corners $reports/before $cts_corners typical $cts_clock_slew_limit
 # OpenROAD's repair here either fails to rebuild nets from global routes (RSZ-0074), strips the wires of the nets it touches, or, with sizing and cloning, sends the router over the whole tile again.
 report_step "repair"
 set snapshot [eco_snapshot]
-eco_vt_upgrade $eco_setup_margin $eco_hold_margin $eco_rounds $eco_slvt_limit
+eco_vt_upgrade $eco_setup_margin $eco_hold_margin $eco_rounds $eco_slvt_limit $eco_slow_guard
 
 # Check that no net changed, so that the wires stand as the route stage left them
 set changed [eco_changed_nets $snapshot]

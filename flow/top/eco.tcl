@@ -35,7 +35,7 @@ foreach corner $cts_corners {
 # Repair setup by Vt swaps alone, which keep every cell's layout and so every wire, as in the tile's ECO
 report_step "repair"
 set snapshot [eco_snapshot]
-eco_vt_upgrade $eco_setup_margin $eco_hold_margin $eco_rounds $eco_slvt_limit
+eco_vt_upgrade $eco_setup_margin $eco_hold_margin $eco_rounds $eco_slvt_limit $eco_slow_guard
 set changed [eco_changed_nets $snapshot]
 if {[llength $changed]} {
     error "eco: [llength $changed] nets changed, among them [lmap net [lrange $changed 0 4] { $net getName }]"

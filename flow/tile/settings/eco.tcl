@@ -9,3 +9,6 @@ set eco_hold_margin 3
 
 # Stop short of the Vt mix's SLVT limit of 28%
 set eco_slvt_limit 0.25
+
+# Slow a cell for hold only where its setup slack exceeds the margin by this much, about twice what a slower flavour costs
+set eco_slow_guard 30
