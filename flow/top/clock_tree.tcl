@@ -318,3 +318,71 @@ proc top_hang_tiles {tile_clocks clock corner target driver_cell delay_cell max_
         puts [format "Tile hang: %s clock pin at %.1f ps, target %.1f ps" [$tile getName] [top_pin_arrival $tile core_clk $clock $corner] $target]
     }
 }
+
+# Delay the early leaves of the register tree, one delay cell a step, until each leaf's registers arrive within a tolerance of a quantile of all the top's registers
+# The tree builder balances the clock gate copies as macros against the registers, and its gated subtrees came 10 to 13 levels deep, so leaves spread by over 400 ps.
+proc top_balance_leaves {clock corner delay_cell quantile tolerance max_steps} {
+    set block [ord::get_db_block]
+    for {set step 0} {$step < $max_steps} {incr step} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+
+        # Group the registers' arrivals by the net at their clock pin
+        set leaves {}
+        set arrivals {}
+        foreach pin [sta::all_registers -clock_pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $times $clock $corner]} {
+                continue
+            }
+            set arrival [expr {[dict get $times $clock $corner] * 1e12}]
+            lappend arrivals $arrival
+            set name [get_full_name $pin]
+            set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
+            dict lappend leaves [$net getName] $arrival
+        }
+        if {![llength $arrivals]} {
+            error "top_balance_leaves: $clock reaches no register at $corner"
+        }
+        set sorted [lsort -real $arrivals]
+
+        # Fix the target at the first step, since the delayed leaves would lift the quantile step by step
+        if {!$step} {
+            set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+        }
+
+        # Put a delay cell in front of the driver of each early leaf
+        set added 0
+        dict for {name times} $leaves {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            if {$mean >= $target - $tolerance} {
+                continue
+            }
+            set driver ""
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+                continue
+            }
+            set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+            lassign [$driver getLocation] x y
+            insert_buffer -buffer_cell $delay_cell -net [[[$driver findITerm $input] getNet] getName] -load_pins [list "[$driver getName]/$input"] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name "[string map {\\ {} [ _ ] _ . _ / _} [$driver getName]]_leaf_delay_$step"
+            incr added
+        }
+        puts [format "Leaves of %s at %s: %d leaves, registers %.1f to %.1f ps, target %.1f ps, %d leaves delayed" \
+            $clock $corner [dict size $leaves] [lindex $sorted 0] [lindex $sorted end] $target $added]
+        if {!$added} {
+            break
+        }
+    }
+    detailed_placement
+}

@@ -86,6 +86,7 @@ foreach net $trunk {
     top_balance_children $net core_clk slow $cts_delay_cell
 }
 top_balance_trunk core_clk slow $cts_delay_cell
+top_balance_leaves core_clk slow $cts_delay_cell $cts_leaf_quantile $cts_leaf_tolerance $cts_leaf_steps
 
 # Hang each SRAM on the nearest leaf of the register tree
 set leaves {}
@@ -171,6 +172,9 @@ if {$repair_timing_after_tree} {
         puts "WARNING: hold left unrepaired after the tree, see cts_repair_hold"
     }
 }
+
+# Mend the slew of the long nets that setup repair stretched
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

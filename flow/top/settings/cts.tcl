@@ -18,6 +18,9 @@ set cts_tile_insertion_limit 941
 set cts_setup_margin 0
 set cts_hold_margin 5
 
-# Leave hold unrepaired while the register tree's skew is over 400 ps, since repair then runs out of buffers (RSZ-0060) on misses that only a balanced tree removes
-set cts_repair_hold 0
+# Bring each leaf of the register tree within a tolerance of the 90th percentile of the registers' arrivals
+set cts_leaf_quantile 0.9
+set cts_leaf_tolerance 10
+set cts_leaf_steps 24
+set cts_repair_hold 1
 set cts_hold_buffer_percent 20
