@@ -79,9 +79,15 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Core reset
 set core_reset [get_ports core_rst_n]
-set_input_delay {*}$core_outside -max [expr {$shift ? 3000 : 0}] $core_reset
-set_input_delay {*}$core_outside -min 0 $core_reset
-if {!$shift} {
+if {$shift} {
+    set_input_delay {*}$core_outside -max 3000 $core_reset
+    set_input_delay {*}$core_outside -min 0 $core_reset
+} else {
+    # Time the asynchronous reset from the clock's edge at the port, not from the registers' mean arrival.
+    # A reference pin's arrival stays in the input delay under -ignore_clock_latency, and would spend the whole bound below on the tree's insertion delay.
+    set_input_delay -clock core_clk -max 0 $core_reset
+    set_input_delay -clock core_clk -min 0 $core_reset
+
     # Bound the asynchronous core reset by one core_clk period into its synchronizer, and drop its hold check
     set_max_delay 941 -ignore_clock_latency -from $core_reset
     set_false_path -hold -from $core_reset
