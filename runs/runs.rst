@@ -219,6 +219,17 @@ router's markers. Cell counts leave out fill and tap cells.
      - 0
      - 57,089
      - 65.2%
+   * - tile-eco-2
+     - dbe4b65
+     - tile
+     - routed ECO
+     - +10.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 57,089
+     - 65.2%
 
 The records give the cause and the fix of each.
 
@@ -242,3 +253,4 @@ The records give the cause and the fix of each.
    records/top-cts-2
    records/top-route-1
    records/tile-eco-1
+   records/tile-eco-2

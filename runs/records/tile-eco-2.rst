@@ -54,7 +54,7 @@ margin, and only then by undoing a swap. Commit dbe4b65 made the change.
    * - cells swapped
      -
      - about 1,040, clock buffers among them
-     - 2,044 data path cells
+     - 2,244 data path cells
    * - SLVT cells in the DEF
      - 1,314
      -
