@@ -5,6 +5,7 @@ source flow/top/settings/eco.tcl
 source flow/lib/asap7.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
+source flow/lib/eco_hold.tcl
 source flow/top/procs.tcl
 
 set build $::env(FLOW_BUILD)
@@ -36,6 +37,9 @@ foreach corner $cts_corners {
 report_step "repair"
 set snapshot [eco_snapshot]
 eco_vt_upgrade $eco_setup_margin $eco_hold_margin $eco_rounds $eco_slvt_limit $eco_slow_guard
+
+# Mend the hold paths that the tree's repair left under the margin, by slower flavours for the same reason
+eco_vt_hold $eco_hold_margin $eco_setup_margin $eco_slow_guard $eco_hold_passes
 set changed [eco_changed_nets $snapshot]
 if {[llength $changed]} {
     error "eco: [llength $changed] nets changed, among them [lmap net [lrange $changed 0 4] { $net getName }]"

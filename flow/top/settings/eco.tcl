@@ -7,3 +7,4 @@ set eco_slvt_limit 0.25
 
 # Slow a cell for hold only where its setup slack exceeds the margin by this much, about twice what a slower flavour costs
 set eco_slow_guard 30
+set eco_hold_passes 10
