@@ -230,6 +230,17 @@ router's markers. Cell counts leave out fill and tap cells.
      - 0
      - 57,089
      - 65.2%
+   * - top-cts-3
+     - 66827b4
+     - top
+     - clock tree
+     - -80.1
+     - -3.71
+     - -66.0
+     - not run
+     - not run
+     - 38,961
+     - 75.4%
 
 The records give the cause and the fix of each.
 
@@ -254,3 +265,4 @@ The records give the cause and the fix of each.
    records/top-route-1
    records/tile-eco-1
    records/tile-eco-2
+   records/top-cts-3
