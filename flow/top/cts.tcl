@@ -167,7 +167,22 @@ repair_design
 if {$repair_timing_after_tree} {
     repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
     if {$cts_repair_hold} {
+        # Leave the inputs' hold out of this repair, since their buffer chains crowded the west pin column and global routing overflowed there (GRT-0116).
+        # The core reset stays out of the list, so that removing the exception leaves the SDC's own false hold path on it.
+        set hold_inputs {}
+        foreach port [all_inputs -no_clocks] {
+            if {[get_full_name $port] ne "core_rst_n"} {
+                lappend hold_inputs $port
+            }
+        }
+        if {!$cts_repair_input_hold} {
+            set_false_path -hold -from $hold_inputs
+        }
         repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+        if {!$cts_repair_input_hold} {
+            unset_path_exceptions -hold -from $hold_inputs
+            puts "WARNING: the inputs' hold left unrepaired after the tree, see cts_repair_input_hold"
+        }
     } else {
         puts "WARNING: hold left unrepaired after the tree, see cts_repair_hold"
     }

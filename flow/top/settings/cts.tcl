@@ -23,4 +23,7 @@ set cts_leaf_quantile 0.9
 set cts_leaf_tolerance 10
 set cts_leaf_steps 24
 set cts_repair_hold 1
+
+# Leave the inputs' hold unrepaired, since the hold buffers of the chest inputs crowded the west pin column, 1,690 of them within 100 um of the west edge, and global routing overflowed there by 263
+set cts_repair_input_hold 0
 set cts_hold_buffer_percent 20
