@@ -241,6 +241,17 @@ router's markers. Cell counts leave out fill and tap cells.
      - not run
      - 38,961
      - 75.4%
+   * - tile-signoff-1
+     - e7e510c
+     - tile
+     - sign-off
+     - +10.1
+     - 0
+     - -8.5, shift
+     - 
+     - 0
+     - 57,089
+     - 65.2%
 
 The records give the cause and the fix of each.
 
@@ -266,3 +277,4 @@ The records give the cause and the fix of each.
    records/tile-eco-1
    records/tile-eco-2
    records/top-cts-3
+   records/tile-signoff-1
