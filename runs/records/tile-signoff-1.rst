@@ -1,10 +1,10 @@
 tile-signoff-1: the first full sign-off of the final tile
 =========================================================
 
-The sign-off command ran every check, at commit e7e510c, on the final database, netlist, SPEF
-and GDS of tile-eco-2, with ``--record``. It took 27
-minutes on six cores. Setup is met at +10.1 ps, and the tile's GDS traces
-clean against its netlist. Two checks miss.
+The sign-off command ran every check, at commit e7e510c, on the final
+database, netlist, SPEF and GDS of tile-eco-2, with ``--record``. It took
+27 minutes on six cores. Setup is met at +10.1 ps, and the tile's GDS
+traces clean against its netlist. Two checks miss.
 
 Hold misses in ``shift`` by up to 8.5 ps at FF, on the paths from
 ``scan_en`` into the SE pins of registers behind the cmac's clock gates,
