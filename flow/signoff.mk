@@ -55,7 +55,7 @@ signoff-tile-run:
 signoff-top-run:
 	@mkdir -p $(OWN_SUMMARY)
 	signoff run signoff/sqrd_top.toml -D build=$(TOP_BUILD) -D tile_views=$(TILE_VIEWS) -D tile_gds=$(TILE_FINAL)/sqrd_tile.gds \
-		--out $(SIGNOFF_BUILD)/sqrd_top -j $(THREADS) | tee $(OWN_CHECKS)/signoff_top.log; \
+		-D tile_report=$(SIGNOFF_BUILD)/sqrd_tile/report.json --out $(SIGNOFF_BUILD)/sqrd_top -j $(THREADS) | tee $(OWN_CHECKS)/signoff_top.log; \
 	status=$${PIPESTATUS[0]}; \
 	echo "signoff sqrd_top $$(tail -n 1 $(OWN_CHECKS)/signoff_top.log)" > $(OWN_SUMMARY)/02_signoff_top.txt; \
 	exit $$status

@@ -8,6 +8,7 @@ patience = 4
 build = "build/sqrd_top"
 tile_views = "build/sqrd_tile/views"
 tile_gds = "build/sqrd_tile/final/sqrd_tile.gds"
+tile_report = "build/sqrd_tile/signoff/report.json"
 
 [files]
 synth = "$build/synth/sqrd_top.v"
@@ -58,6 +59,7 @@ model = ["rtl/models/fakeram7_128x64.v"]
 name = "sqrd_tile"
 lef = "$tile_views/sqrd_tile.lef"
 gds = "$tile_gds"
+report = "$tile_report"
 lib = { slow = "$tile_views/sqrd_tile_ss.lib", typical = "$tile_views/sqrd_tile_tt.lib", fast = "$tile_views/sqrd_tile_ff.lib" }
 
 [[crossing]]
