@@ -154,6 +154,24 @@ proc eco_next_flavour {master order} {
     return [[ord::get_db] findMaster $base[lindex $order [expr {$index + 1}]]]
 }
 
+# Return the cell of a hold path with the most setup slack beyond the margin and guard that has a slower flavour, or nothing
+proc eco_slow_candidate {path_cells skip setup_margin slow_guard} {
+    set best ""
+    set best_slack [expr {$setup_margin + $slow_guard}]
+    foreach cell $path_cells {
+        lassign $cell inst pin
+        if {[dict exists $skip [$inst getName]] || [eco_next_flavour [$inst getMaster] {SL L R}] eq "NULL"} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+            set best $inst
+            set best_slack $slack
+        }
+    }
+    return $best
+}
+
 # Swap the cells of the failing setup paths one Vt faster, round by round, and undo a round that eats the hold margin
 # OpenROAD's repair on a routed database strips the wires of the nets that it touches, while a swap between flavours keeps every wire.
 # The clock network keeps its flavours, since a swap there moves the tile's insertion delay and the arrivals of thousands of paths.
@@ -206,23 +224,11 @@ proc eco_vt_upgrade {setup_margin hold_margin max_rounds slvt_limit slow_guard} 
             # Collect the cells of every path before any swap, since a swap invalidates the path objects
             set hold_paths [lmap end $hold_ends { eco_path_cells [$end path] $clock_cells }]
             foreach path_cells $hold_paths {
-                set best ""
-                set best_slack 0.0
+                set best [eco_slow_candidate $path_cells [dict merge $swaps $slowed] $setup_margin $slow_guard]
                 set swapped ""
                 foreach cell $path_cells {
-                    lassign $cell inst pin
-                    set name [$inst getName]
-                    if {[dict exists $swaps $name]} {
-                        set swapped $name
-                        continue
-                    }
-                    if {[dict exists $slowed $name] || [eco_next_flavour [$inst getMaster] {SL L R}] eq "NULL"} {
-                        continue
-                    }
-                    set slack [get_property $pin slack_max]
-                    if {$slack > $setup_margin + $slow_guard && $slack > $best_slack} {
-                        set best $inst
-                        set best_slack $slack
+                    if {[dict exists $swaps [[lindex $cell 0] getName]]} {
+                        set swapped [[lindex $cell 0] getName]
                     }
                 }
                 if {$best ne ""} {

@@ -14,19 +14,7 @@ proc eco_vt_hold {hold_margin setup_margin slow_guard max_passes} {
         set paths [lmap end $ends { eco_path_cells [$end path] $clock_cells }]
         set slowed {}
         foreach path_cells $paths {
-            set best ""
-            set best_slack 0.0
-            foreach cell $path_cells {
-                lassign $cell inst pin
-                if {[dict exists $slowed [$inst getName]] || [eco_next_flavour [$inst getMaster] {SL L R}] eq "NULL"} {
-                    continue
-                }
-                set slack [get_property $pin slack_max]
-                if {$slack > $setup_margin + $slow_guard && $slack > $best_slack} {
-                    set best $inst
-                    set best_slack $slack
-                }
-            }
+            set best [eco_slow_candidate $path_cells $slowed $setup_margin $slow_guard]
             if {$best ne ""} {
                 dict set slowed [$best getName] 1
                 $best swapMaster [eco_next_flavour [$best getMaster] {SL L R}]
