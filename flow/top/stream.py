@@ -63,7 +63,10 @@ def main():
     if empty or orphans:
         sys.exit(f"stream: cells without layout {empty[:10]}, orphan cells {orphans[:10]}")
 
-    result.write(arguments.out)
+    # Write without timestamps, so that the same layout gives the same file and the stages that read it keep their stamps
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(arguments.out, options)
     print(f"stream: wrote {arguments.out} with {result.cells()} cells")
 
 
