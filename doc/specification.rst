@@ -694,7 +694,12 @@ pins are taken off before the tree and hung on its nearest leaf after it.
 The flow gives each of the top's clock gates a copy for every eight of its
 registers, so that gated registers sit one gate below the leaves, and feeds
 the spine and the store region from a tap buffer each, delaying the earlier
-tap until their arrivals meet.
+tap until their arrivals meet. It then delays each leaf whose registers
+arrive early by delay cells in front of its driver, until the leaf comes
+within 10 ps of the 90th percentile of the registers' arrivals at SS. The
+tiles hang on a trunk of their own from the clock port, each with delay
+cells that bring its pin one tile insertion delay ahead of the registers'
+mean.
 
 Verification
 ------------
