@@ -61,5 +61,9 @@ The map shows the worst drop on VDD in each bin, green at none and red at
      - not measured
      - 16.7 mW
 
-The pending row for the tile's slack named tile-eco-1 during this run; it
-has been rewritten since. No check was waived.
+The run was repeated at commit eaca3e9 on the same database, after the
+GDS was streamed again without timestamps so that the top's sign-off finds
+the tile's report on the very file it merges. Its figures were the same to
+the last digit, and with the two misses in signoff/pending its verdict was
+``SIGNOFF OPEN sqrd_tile (not signed off): 25 passed; open: ir, slack``.
+No check was waived.
