@@ -252,6 +252,17 @@ router's markers. Cell counts leave out fill and tap cells.
      - 0
      - 57,089
      - 65.2%
+   * - top-route-2
+     - 40453a1
+     - top
+     - routing, ECO and final
+     - -46.8
+     - -0.19
+     - -158.0
+     - 0
+     - 0
+     - 37,680
+     - 75.4%
 
 The records give the cause and the fix of each.
 
@@ -278,3 +289,4 @@ The records give the cause and the fix of each.
    records/tile-eco-2
    records/top-cts-3
    records/tile-signoff-1
+   records/top-route-2
