@@ -253,7 +253,7 @@ router's markers. Cell counts leave out fill and tap cells.
      - 57,089
      - 65.2%
    * - top-route-2
-     - 40453a1
+     - eaca3e9
      - top
      - routing, ECO and final
      - -46.8

@@ -1,0 +1,52 @@
+top-signoff-1: the first full sign-off of the final top
+=======================================================
+
+The sign-off command ran every check, at commit 8be0691, on the final
+database, netlist, SPEF and GDS of top-route-2, against the routed tile's
+views and its GDS, with ``--record`` on twelve cores. The tile is taken
+from its own run (tile-signoff-1), which drc and lvs passed on the same
+GDS file.
+
+Hold misses most, and for two causes. The chest inputs miss by up to
+188 ps at SS, since the tree's repair leaves their hold out after their
+buffers overflowed global routing (top-route-2). In ``shift``,
+``scan_en`` reaches its SE pins through a chain of about fifty BUFx24
+that repair laid along the spine, so it arrives 6 ns late at the far
+end: setup misses by 1.70 ns and hold by 824 ps at SS. The enable needs a
+tree of its own, like a clock's, and its shift-mode budgets during repair.
+
+The register tree, balanced on estimated wires, strays from its mean by
+up to 97 ps at the port registers at SS against 47 ps, and its clock slew
+at the registers reaches 172.8 ps at TT against 60 ps. Eight wires, vias
+or pins on M2 of the database are missing from the streamed GDS, and
+their cause has not been found.
+
+::
+
+   fail setup/func/SS: -0.046768 ns (at least 0), column[0].u_feed_stage.reset_n$_DFF_P_/QN to tile[0].u_tile/core_rst_n; 8 of 17786 endpoints miss
+   fail hold/func/SS: -0.18807 ns (at least 0), chest_data[83] to u_dispatcher.entry[0].data[83]$_DFF_P_/D; 565 of 17779 endpoints miss
+   fail setup/shift/SS: -1.7018 ns (at least 0), scan_en to status[74]$_DFFE_PP_/SE; 2911 of 25165 endpoints miss
+   fail hold/shift/SS: -0.82422 ns (at least 0), scan_en to column[1].u_feed_stage.data_out[74]$_DFF_P_/SE; 1377 of 25160 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.097015 ns (at most 0.04705), chest_ready$_SDFF_PN0_/CLK at 1.075, mean 0.9782; 562 of 989 port registers over
+   fail slew/func/TT: 172.78 ps (at most 60), carrier_last_middle[2]$_DFF_P_/CLK; 1512 of 6500 pins over
+   fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS: on M2 at 1277.934 43.893 um, ...
+
+.. image:: ../pictures/top-final-1.png
+   :width: 640
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, equiv, rtl, bench, gatesim, coverage, mutants,
+       crossings, grid, corners, parasitics, exceptions, constrained, sdc
+     - passed
+   * - structure, power
+     - passed, with a stale pending row each
+   * - slack
+     - open, setup and hold in both modes
+   * - clocks
+     - open, port skew and clock slew
+   * - lvs
+     - open, 8 items missing from the GDS
