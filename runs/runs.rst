@@ -263,6 +263,17 @@ router's markers. Cell counts leave out fill and tap cells.
      - 0
      - 37,680
      - 75.4%
+   * - top-signoff-1
+     - 8be0691
+     - top
+     - sign-off
+     - -46.8
+     - 
+     - -188, inputs
+     - 0
+     - 
+     - 37,680
+     - 75.4%
 
 The records give the cause and the fix of each.
 
@@ -290,3 +301,4 @@ The records give the cause and the fix of each.
    records/top-cts-3
    records/tile-signoff-1
    records/top-route-2
+   records/top-signoff-1
