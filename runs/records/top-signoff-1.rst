@@ -21,6 +21,15 @@ at the registers reaches 172.8 ps at TT against 60 ps. Eight wires, vias
 or pins on M2 of the database are missing from the streamed GDS, and
 their cause has not been found.
 
+Static IR drop reaches 17.0% on VDD against the top's share of 2.0%, in a
+small patch at the west end of the spine, where the dispatcher's
+registers, their leaf delay cells and the hold buffers crowd the core's
+edge. The rest of the die stays far below the worst. The map shows the
+worst drop on VDD in each bin (``scripts/ir_map``).
+
+.. image:: ../pictures/top-signoff-1-vdd.png
+   :width: 640
+
 ::
 
    fail setup/func/SS: -0.046768 ns (at least 0), column[0].u_feed_stage.reset_n$_DFF_P_/QN to tile[0].u_tile/core_rst_n; 8 of 17786 endpoints miss
@@ -50,3 +59,7 @@ their cause has not been found.
      - open, port skew and clock slew
    * - lvs
      - open, 8 items missing from the GDS
+   * - ir
+     - open, 17.0% on VDD and 15.2% on VSS
+   * - macros
+     - passed
