@@ -39,6 +39,7 @@ worst drop on VDD in each bin (``scripts/ir_map``).
    fail port_skew/func/SS/core_clk: 0.097015 ns (at most 0.04705), chest_ready$_SDFF_PN0_/CLK at 1.075, mean 0.9782; 562 of 989 port registers over
    fail slew/func/TT: 172.78 ps (at most 60), carrier_last_middle[2]$_DFF_P_/CLK; 1512 of 6500 pins over
    fail gds/wires: 8 wires, vias or pins of the database are missing from the GDS: on M2 at 1277.934 43.893 um, ...
+   fail drop/VDD: 17.035 % (at most 2), 119 mV at u_dispatcher_entry_1__u_clock_gate_integrated_gate_copy_22_leaf_delay_013055 (1.593, 114.21)
 
 .. image:: ../pictures/top-final-1.png
    :width: 640
