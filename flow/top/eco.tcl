@@ -25,9 +25,12 @@ asap7_set_rc
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $asap7_dont_use
 
-# Time the routed wires
+# Time the routed wires from an extraction of their own
 report_step "timing before the ECO"
-eco_extract $build/eco/${design}_route.spef $cts_corners
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/top/extract.tcl >@ stdout 2>@ stderr
+foreach corner $cts_corners {
+    read_spef -corner $corner $build/eco/${design}_route.spef
+}
 top_report_corners $reports $cts_corners
 foreach corner $cts_corners {
     file rename -force $reports/slack_$corner.txt $reports/slack_${corner}_before_eco.txt
