@@ -3,7 +3,8 @@ top-signoff-1: the first full sign-off of the final top
 
 The sign-off command ran every check, at commit 8be0691, on the final
 database, netlist, SPEF and GDS of top-route-2, against the routed tile's
-views and its GDS, with ``--record`` on twelve cores. The tile is taken
+views and its GDS, with ``--record`` on twelve cores. It took 136 minutes, most of them in
+the DRC deck's 555 windows of 10 um. The tile is taken
 from its own run (tile-signoff-1), which drc and lvs passed on the same
 GDS file.
 
@@ -20,6 +21,13 @@ up to 97 ps at the port registers at SS against 47 ps, and its clock slew
 at the registers reaches 172.8 ps at TT against 60 ps. Eight wires, vias
 or pins on M2 of the database are missing from the streamed GDS, and
 their cause has not been found.
+
+The router's patches are missing from the final database. The top's ECO
+extracted its wires in the session that then wrote its database, and
+extraction drops the patches, so the sign-off counted 25,904 Min_Area
+misses on M2 and 2,858 Corner_Spacing misses, and the DRC deck 19,220
+V1.M2.EN.2 and 1,388 corner spacing markers on the top's own wires. The
+ECO now extracts in a session of its own (commit 427dd81).
 
 Static IR drop reaches 17.0% on VDD against the top's share of 2.0%, in a
 small patch at the west end of the spine, where the dispatcher's
@@ -50,7 +58,7 @@ worst drop on VDD in each bin (``scripts/ir_map``).
    * - check
      - result
    * - lock, size, design, equiv, rtl, bench, gatesim, coverage, mutants,
-       crossings, grid, corners, parasitics, exceptions, constrained, sdc
+       crossings, grid
      - passed
    * - structure, power
      - passed, with a stale pending row each
@@ -62,5 +70,25 @@ worst drop on VDD in each bin (``scripts/ir_map``).
      - open, 8 items missing from the GDS
    * - ir
      - open, 17.0% on VDD and 15.2% on VSS
-   * - macros
+   * - macros, goals
      - passed
+   * - routing
+     - open, Min_Area and Corner_Spacing without the router's patches
+   * - drc
+     - open, M2.S.6, M3.S.6, V1.M2.EN.2 and V1.S.3
+   * - electrical
+     - open, 409 pins over the slew limit at SS
+   * - levels
+     - open, since the tile's run is open
+   * - parasitics, corners, exceptions, constrained, sdc, record
+     - passed, with a stale pending row each
+
+::
+
+   SIGNOFF FAIL sqrd_top (not signed off): 14 passed; failed: structure, power, corners, parasitics, sdc, constrained, exceptions, record; open: routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every check that failed outright failed only on a pending row under which
+nothing failed any more, written before the top's final database existed.
+Those rows are gone, and the open items stand in signoff/pending with
+their figures. The run's figures are in runs/signoff.csv, among them
+409 mW of power at TT.
