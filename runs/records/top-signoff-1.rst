@@ -27,7 +27,10 @@ extracted its wires in the session that then wrote its database, and
 extraction drops the patches, so the sign-off counted 25,904 Min_Area
 misses on M2 and 2,858 Corner_Spacing misses, and the DRC deck 19,220
 V1.M2.EN.2 and 1,388 corner spacing markers on the top's own wires. The
-ECO now extracts in a session of its own (commit 427dd81).
+ECO now extracts in a session of its own (commit 427dd81). With that, the
+final database rebuilt from the same route passes the sign-off's routing
+check (``--only routing``, 24 minutes), whose only failure is the pending
+row that it made stale. The DRC deck and LVS have not run on it.
 
 Static IR drop reaches 17.0% on VDD against the top's share of 2.0%, in a
 small patch at the west end of the spine, where the dispatcher's
@@ -92,3 +95,8 @@ nothing failed any more, written before the top's final database existed.
 Those rows are gone, and the open items stand in signoff/pending with
 their figures. The run's figures are in runs/signoff.csv, among them
 409 mW of power at TT.
+
+The routing check on the rebuilt database::
+
+   FAIL  routing      6 of 7 items passed, 1427 s
+           fail pending/*: nothing fails under the pending row sqrd_top:routing: remove the row
