@@ -10,11 +10,12 @@ set store_offset [expr {$store_x - $core_x}]
 set store_width [expr {$core_right - $store_x}]
 
 # Keep the core straps on M5 and M6 off the tiles for the length of pdngen, since the tiles' south band on M6 stays free for the top's signals
+# Let the M5 straps into the halo by a row, since the spine's outer rails otherwise get no via and draw their current along the whole spine
 set tile_keepouts {}
-set halo [microns_to_dbu $floorplan_macro_halo]
 foreach tile $tiles {
     set box [$tile getBBox]
-    foreach layer {M5 M6} {
+    foreach layer {M5 M6} margin [list $grid_m5_tile_margin $floorplan_macro_halo] {
+        set halo [microns_to_dbu $margin]
         lappend tile_keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
             [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }

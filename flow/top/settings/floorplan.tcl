@@ -29,6 +29,10 @@ set grid_m8_pitch 12.5
 set grid_m9_width 1.6
 set grid_m9_pitch 16.0
 set grid_tile_m7_pitch 6.25
+
+# Keep the M5 straps 0.54 um off the tiles, a row inside their halo, so that they reach the spine's outer rails
+set grid_m5_tile_margin 0.54
+
 set grid_sram_m5_pitch 2.4
 set grid_sram_m6_pitch 4.32
 set grid_bump_pitch 50.0
