@@ -105,11 +105,10 @@ for {set chain 0} {$chain <= $fabric_chain} {incr chain} {
     set_output_delay {*}$chain_outside -min 0 [get_ports scan_out\[$chain\]]
 }
 if {$shift} {
-    # Time scan_en against both clocks, since it reaches the flops of each domain
+    # Time scan_en from core_clk alone, whose flops hold fifteen of the sixteen chains, and into the fabric_clk flops as a path between the two clocks
+    # A second input delay against fabric_clk would place the one tester edge at two times at once, its earlier one some 840 ps ahead of the core_clk tree's arrival.
     set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-    set_input_delay {*}$fabric_outside -max $scan_budget -add_delay [get_ports scan_en]
-    set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 }
 
 # Crossings
