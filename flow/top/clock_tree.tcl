@@ -1,20 +1,5 @@
 # Top clock tree procedures
 
-# Split a list of {x y iterm} into groups of at most a count, halving along the longer side
-proc top_split_sinks {sinks count} {
-    if {[llength $sinks] <= $count} {
-        return [list $sinks]
-    }
-    set xs [lmap sink $sinks { lindex $sink 0 }]
-    set ys [lmap sink $sinks { lindex $sink 1 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set index [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index $index $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [top_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $count] [top_split_sinks [lrange $sorted $half end] $count]]
-}
-
 # Give each group of a clock gate's registers a copy of the gate beside them, so that the tree reaches the gates at its leaves
 proc top_clone_clock_gates {pattern count} {
     set block [ord::get_db_block]

@@ -115,6 +115,9 @@ foreach port {scan_en test_mode} {
     insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_port_buffer
 }
 
+# Build the scan enable's tree
+top_scan_enable_tree $scan_enable $place_scan_enable_cell $place_scan_enable_fanout
+
 # Move the buffer of each constant output to its pin
 # The buffer lands by the shared tie cell, wherever the constant's other loads pulled it, and drives the pin over the whole die.
 foreach bterm [[ord::get_db_block] getBTerms] {

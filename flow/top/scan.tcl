@@ -288,3 +288,62 @@ proc top_scan_stitch {chains tile_master tile_chains core_clock fabric_clock fir
     }
     close $channel
 }
+
+# Drive the loads of the scan enable's port buffer through a tree of buffers, each splitting its level's loads into local groups of at most a count
+# Repair would otherwise buffer the enable's thousands of loads as one chain along the spine, some 6 ns from end to end.
+proc top_scan_enable_tree {port cell count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "top_scan_enable_tree: no master $cell"
+    }
+
+    # Find the port buffer's output net
+    set buffers {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        lappend buffers [$iterm getInst]
+    }
+    if {[llength $buffers] != 1 || [[$buffers findITerm Y] getNet] eq "NULL"} {
+        error "top_scan_enable_tree: $port drives [llength $buffers] cells, not one port buffer"
+    }
+    set root [[$buffers findITerm Y] getNet]
+
+    # Collect the loads
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+    }
+    set load_count [llength $loads]
+
+    # Give each group a buffer at its centre, level by level, until the port buffer can drive the rest
+    set level 0
+    set total 0
+    while {[llength $loads] > $count} {
+        set next {}
+        foreach group [top_split_sinks $loads $count] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+            set name "${port}_tree_${level}_$total"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            [$buffer findITerm Y] connect $net
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm A] connect $root
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr total
+        }
+        puts "Scan enable tree level $level: [llength $next] buffers"
+        set loads $next
+        incr level
+    }
+    puts "Built a tree of $total buffers in $level levels under $port for $load_count loads"
+}

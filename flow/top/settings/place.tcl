@@ -7,3 +7,7 @@ set place_repair_timing 1
 set place_repair_flavours {LVT}
 set place_max_wire_length 200
 set place_setup_margin 0
+
+# Give the scan enable a tree of its own, at most 24 loads a buffer
+set place_scan_enable_cell BUFx12f_ASAP7_75t_R
+set place_scan_enable_fanout 24
