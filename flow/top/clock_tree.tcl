@@ -1,8 +1,12 @@
 # Top clock tree procedures
 
 # Give each group of a clock gate's registers a copy of the gate beside them, so that the tree reaches the gates at its leaves
-proc top_clone_clock_gates {pattern count} {
+proc top_clone_clock_gates {pattern count cell} {
     set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "top_clone_clock_gates: no master $cell"
+    }
     set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { expr {[string match $pattern [[$inst getMaster] getName]] ? $inst : ""} }] ?*]
     set clones 0
     foreach gate $gates {
@@ -26,7 +30,8 @@ proc top_clone_clock_gates {pattern count} {
         }
         set groups [top_split_sinks $sinks $count]
 
-        # Keep the first group on the gate and give each other group a copy
+        # Keep the first group on the gate and give each other group a copy, all of the stronger size
+        $gate swapMaster $master
         set inputs {}
         foreach pin {CLK ENA SE} {
             dict set inputs $pin [[$gate findITerm $pin] getNet]
@@ -54,7 +59,7 @@ proc top_clone_clock_gates {pattern count} {
             incr clones
         }
     }
-    puts "Cloned [llength $gates] clock gates into $clones copies of at most $count registers each"
+    puts "Cloned [llength $gates] clock gates into $clones copies of at most $count registers each, all $cell"
 }
 
 # Split the clock port's loads between two taps, one over the spine and one in the store region, and return the taps' nets

@@ -59,7 +59,7 @@ if {$tile_insertion > $cts_tile_insertion_limit} {
 }
 
 # Copy the clock gates beside their registers
-top_clone_clock_gates ICG* $cts_gate_copy_sinks
+top_clone_clock_gates ICG* $cts_gate_copy_sinks $cts_gate_cell
 
 # Feed the spine and the store region from a tap each, since the tree builder reaches the store region's dense registers late
 set store_west [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMax]]

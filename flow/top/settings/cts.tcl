@@ -9,6 +9,9 @@ set cts_cluster_diameter 50
 
 # Give each clock gate a copy for every 8 of its registers, so that gated registers sit one gate below the tree's leaves
 set cts_gate_copy_sinks 8
+
+# Size the clock gates up from the RTL's ICGx1, whose output reached 121 ps of slew at TT on eight registers against the 60 ps limit
+set cts_gate_cell ICGx3_ASAP7_75t_R
 set cts_tap_cell BUFx24_ASAP7_75t_R
 set cts_delay_cell BUFx4_ASAP7_75t_R
 set cts_trunk_wire_length 150
