@@ -17,8 +17,8 @@ set_thread_count $::env(THREADS)
 # Read the routed design at the slow and fast corners
 report_step "read"
 read_db $build/route/$design.odb
-top_read_repair_lefs $place_repair_flavours
-top_read_corners $cts_corners [concat $flavours $place_repair_flavours] $build/lib $views
+top_read_repair_lefs $eco_flavours
+top_read_corners $cts_corners [concat $flavours $eco_flavours] $build/lib $views
 set ::clock_tree_built 1
 read_sdc $sdc_file
 asap7_set_rc

@@ -1,6 +1,7 @@
 # Top final database
 
 source flow/top/config.tcl
+source flow/top/settings/eco.tcl
 source flow/lib/asap7.tcl
 source flow/lib/report.tcl
 source flow/top/procs.tcl
@@ -14,8 +15,8 @@ set_thread_count $::env(THREADS)
 # Read the routed design
 report_step "read"
 read_db $build/eco/$design.odb
-top_read_repair_lefs $place_repair_flavours
-top_read_corners $cts_corners [concat $flavours $place_repair_flavours] $build/lib $views
+top_read_repair_lefs $eco_flavours
+top_read_corners $cts_corners [concat $flavours $eco_flavours] $build/lib $views
 
 # Fill every gap in the rows
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires.

@@ -9,7 +9,7 @@ TOP_SETTINGS = $(TOP_CONFIG) $(foreach stage,$(1),flow/top/settings/$(stage).tcl
 TOP_STAGES_cts := synth floorplan place cts
 TOP_STAGES_route := $(TOP_STAGES_cts) route
 TOP_STAGES_eco := $(TOP_STAGES_route) eco
-TOP_STAGES_final := $(TOP_STAGES_route) final
+TOP_STAGES_final := $(TOP_STAGES_eco) final
 TOP_SDC := constraints/sqrd_top.sdc
 TOP_SRAM := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 TOP_TILE := $(TOP_VIEWS)/sqrd_tile.lef $(TOP_VIEWS)/sqrd_tile_ss.lib
@@ -19,7 +19,7 @@ TOP_LIBRARY := flow/top/procs.tcl flow/top/scan.tcl flow/lib/asap7.tcl flow/lib/
 TOP_RTL = $(shell $(PYTHON) -c 'import json; top = json.load(open("designs/sqrd_top.json"))["files"]; tile = json.load(open("designs/sqrd_tile.json"))["files"]; print(" ".join(f for f in top if f not in tile or f.startswith("rtl/common/")))')
 
 TOP_ENV = FLOW_BUILD=$(TOP_BUILD) FLOW_TILE_VIEWS=$(TOP_VIEWS) FLOW_TILE_LIB=$(TOP_VIEWS)/sqrd_tile_ss.lib THREADS=$(THREADS)
-TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(abspath $(TOP_VIEWS))/sqrd_tile.lef
+TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(abspath $(TOP_VIEWS))/sqrd_tile.lef
 
 .PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-eco top-final top-signoff
 
@@ -67,7 +67,7 @@ top-early: top-place
 TOP_CORNER_VIEWS := $(TOP_VIEWS)/sqrd_tile.lef $(TOP_VIEWS)/sqrd_tile_ss.lib $(TOP_VIEWS)/sqrd_tile_ff.lib
 TOP_STAGE_INPUTS := $(TOP_SDC) $(TOP_LIBRARY) flow/top/clock_tree.tcl $(TOP_CORNER_VIEWS) $(TOP_SRAM) flow/top/picture.py flow/top/check_stage.py
 TOP_TILE_GDS ?= $(wildcard $(BUILD)/sqrd_tile/final/sqrd_tile.gds)
-TOP_CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Run one stage of the top after placement: the script, any further command, the picture and the report check
 define top_stage
