@@ -36,6 +36,22 @@ foreach corner $cts_corners {
     file rename -force $reports/slack_$corner.txt $reports/slack_${corner}_global.txt
 }
 
+# Repair slew and hold on global-route parasitics, the inputs' hold included, with the HB delay cells freed for hold
+# The tree's repair on placement estimates left the inputs out and missed hold by up to 188 ps once extracted.
+report_step "repair"
+repair_design
+unset_dont_use $route_hold_cells
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
+set_dont_use $route_hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+top_report_corners $reports $cts_corners
+foreach corner $cts_corners {
+    file rename -force $reports/slack_$corner.txt $reports/slack_${corner}_repaired.txt
+}
+
 # Repair antennas, which the ASAP7 rules rarely raise
 report_step "antennas"
 set antennas [check_antennas -report_file $reports/antenna_global.txt]

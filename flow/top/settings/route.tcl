@@ -3,3 +3,8 @@
 set route_layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_congestion_iterations 50
 set route_end_iteration 64
+
+# Repair hold at global route with the HB delay cells, which the platform's rule against *xp* cells bars elsewhere
+set route_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set route_hold_margin 5
+set route_hold_buffer_percent 20
