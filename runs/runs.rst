@@ -275,6 +275,18 @@ router's markers. Cell counts leave out fill and tap cells.
      - 37,680
      - 75.4%
 
+   * - top-flat-1
+     - b607e49, 6bfd5fc
+     - top with tiles
+     - flat timing
+     - -78.4
+     - 
+     - -247.4, inputs
+     - 
+     - 
+     - 
+     - 
+
 The records give the cause and the fix of each.
 
 .. toctree::
@@ -302,3 +314,4 @@ The records give the cause and the fix of each.
    records/tile-signoff-1
    records/top-route-2
    records/top-signoff-1
+   records/top-flat-1
