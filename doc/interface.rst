@@ -269,3 +269,7 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan
 shift every clock runs at 10 ns, ``test_mode`` is held at 1, and
 ``scan_en`` selects shift. The chains invert, because every flop is an SDFH
 with an inverting output.
+
+Drive ``scan_en`` against ``core_clk``. It may change from 0 to 30% of the
+10 ns period after the mean arrival of ``core_clk`` at the top's registers,
+and the ``fabric_clk`` registers take it as a path from ``core_clk``.

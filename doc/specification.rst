@@ -614,7 +614,9 @@ Datapath registers have no reset. Clock gates are ``ICGx1`` with SE tied to
 with a reset ORs the reset into its enable. The tile has four chains and
 the top sixteen, one clock domain a chain. In ``shift`` mode every clock
 runs at 10 ns, ``test_mode`` is held at 1 and bypasses the reset
-synchronizer, and ``scan_en`` is timed as an input.
+synchronizer, and ``scan_en`` is timed as an input from ``core_clk``. At the
+top, ``scan_en`` reaches its loads through a buffer tree of its own, built
+before repair, which splits them into local groups of at most 24 a buffer.
 
 Size and tile count
 -------------------
@@ -659,7 +661,8 @@ the spine, ``det_`` pins on the east edge, ``ahb_`` pins on the north edge
 over the store region, and scan pins on the south edge. Signals route to
 M7, and the supplies use M8 and M9 straps with M7 stubs down to the tiles'
 M6 supply pins, an M5 and M6 grid over the SRAMs, and closer M8 and M9
-straps over the store region.
+straps over the store region. The spine's M5 straps reach a row into the
+tiles' halo, so that its outermost rails get vias too.
 
 .. list-table::
    :header-rows: 1
@@ -692,14 +695,16 @@ and setup and hold are repaired after it at the slow and fast corners with
 latency in their Liberty against the top's own flops, and the SRAMs' clock
 pins are taken off before the tree and hung on its nearest leaf after it.
 The flow gives each of the top's clock gates a copy for every eight of its
-registers, so that gated registers sit one gate below the leaves, and feeds
+registers, so that gated registers sit one gate below the leaves, sizes the
+gates and their copies to ``ICGx3`` for the slew at the registers, and feeds
 the spine and the store region from a tap buffer each, delaying the earlier
 tap until their arrivals meet. It then delays each leaf whose registers
 arrive early by delay cells in front of its driver, until the leaf comes
 within 10 ps of the 90th percentile of the registers' arrivals at SS. The
 tiles hang on a trunk of their own from the clock port, each with delay
 cells that bring its pin one tile insertion delay ahead of the registers'
-mean.
+mean. Hold is repaired again at global route on its parasitics, the
+inputs' paths included, with the platform's HB delay cells allowed.
 
 Verification
 ------------
