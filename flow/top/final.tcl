@@ -18,6 +18,18 @@ read_db $build/eco/$design.odb
 top_read_repair_lefs $eco_flavours
 top_read_corners $cts_corners [concat $flavours $eco_flavours] $build/lib $views
 
+# Rename each net that shares its name with an instance, since the written netlist and SPEF would give two objects one name
+# Yosys then stops on the netlist, and OpenSTA drops the net's inner nodes from the SPEF (STA-1652).
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "Renamed $renamed nets that shared an instance's name"
+
 # Fill every gap in the rows
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires.
 report_step "fill"
