@@ -287,6 +287,18 @@ router's markers. Cell counts leave out fill and tap cells.
      - 
      - 
 
+   * - top-route-3
+     - 9d2a1de
+     - top
+     - floorplan to final
+     - -10.1
+     - -0.03
+     - -96.3
+     - 0
+     - 0
+     - 38,764
+     - 75.4%
+
 The records give the cause and the fix of each.
 
 .. toctree::
@@ -315,3 +327,4 @@ The records give the cause and the fix of each.
    records/top-route-2
    records/top-signoff-1
    records/top-flat-1
+   records/top-route-3
