@@ -299,6 +299,18 @@ router's markers. Cell counts leave out fill and tap cells.
      - 38,764
      - 75.4%
 
+   * - top-signoff-2
+     - 9d2a1de
+     - top
+     - sign-off
+     - -4.2
+     - 
+     - -96.3, tile outputs
+     - 0
+     - 
+     - 38,764
+     - 75.4%
+
 The records give the cause and the fix of each.
 
 .. toctree::
@@ -328,3 +340,4 @@ The records give the cause and the fix of each.
    records/top-signoff-1
    records/top-flat-1
    records/top-route-3
+   records/top-signoff-2
