@@ -16,7 +16,7 @@ those rails, where none did.
 ``scan_en`` reached its 6,539 loads through a chain of about fifty BUFx24
 that repair had laid along the spine. It now gets a tree of its own
 before repair, built by halving its loads into local groups of at most 24
-(commit 6ebfd5f). The ``shift`` constraints also timed ``scan_en`` against
+(commit 6ebfef7). The ``shift`` constraints also timed ``scan_en`` against
 both clocks, which put the tester's one edge 840 ps ahead of the
 ``core_clk`` registers and made the -824 ps hold miss. It is now timed
 from ``core_clk`` alone (commit 6bfd5fc).
