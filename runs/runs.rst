@@ -383,6 +383,28 @@ the top's leave out fill.
      - 
      - 25,591
      - 79.2%
+   * - tile-route-2
+     - 990275f
+     - tile
+     - detailed route
+     - -68.8
+     - -4.84
+     - +3.8
+     - 0
+     - 0
+     - 57,098
+     - 65.2%
+   * - tile-signoff-2
+     - 990275f, tile rows out of pending
+     - tile
+     - sign-off
+     - +10.2
+     - 0
+     - +3.8
+     - 
+     - 0
+     - 57,098
+     - 65.2%
 
 The records give the cause and the fix of each.
 
@@ -420,3 +442,5 @@ The records give the cause and the fix of each.
    records/top-ir-1
    records/top-cts-4
    records/top-place-6
+   records/tile-route-2
+   records/tile-signoff-2

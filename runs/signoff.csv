@@ -1,17 +1,17 @@
 name,figure,value
 sqrd_tile,bench_tone_cycles,443
-sqrd_tile,cell_area_um2,7847
+sqrd_tile,cell_area_um2,7847.66
 sqrd_tile,core_area_um2,12093.7
 sqrd_tile,die_area_um2,12586.6
 sqrd_tile,excepted_endpoints,0
 sqrd_tile,exceptions,1
-sqrd_tile,hold_slack_ns,-0.008522
+sqrd_tile,hold_slack_ns,0.003795
 sqrd_tile,period_ns,0.941
-sqrd_tile,power_mw,16.6986
-sqrd_tile,setup_slack_ns,0.010116
+sqrd_tile,power_mw,16.682
+sqrd_tile,setup_slack_ns,0.010168
 sqrd_tile,synth_cells,53605
 sqrd_tile,timed_endpoints,31919
-sqrd_tile,wire_length_um,301903
+sqrd_tile,wire_length_um,302394
 sqrd_top,bench_cycles_per_tone,29.53
 sqrd_top,cell_area_um2,4900.85
 sqrd_top,core_area_um2,266652
