@@ -108,7 +108,7 @@ wires. The crossings between the clocks are bounded by one ``core_clk``
 period without their hold checks, and the constraints hold them.
 
 The timing models give each clock pin's insertion delay as its clock tree
-paths. The table gives the tile's, from the Liberty views of tile-eco-2,
+paths. The table gives the tile's, from the Liberty views of tile-signoff-2,
 latest and earliest, each for the rising and the falling edge at the
 registers.
 
@@ -121,16 +121,16 @@ registers.
      - earliest, rise and fall
    * - ``sqrd_tile/core_clk``
      - SS
-     - 274.3 and 298.9 ps
-     - 211.7 and 228.9 ps
+     - 276.2 and 300.7 ps
+     - 214.0 and 231.1 ps
    * - ``sqrd_tile/core_clk``
      - TT
-     - 201.0 and 211.7 ps
-     - 156.3 and 163.2 ps
+     - 202.5 and 213.3 ps
+     - 158.0 and 165.1 ps
    * - ``sqrd_tile/core_clk``
      - FF
-     - 159.8 and 164.0 ps
-     - 124.9 and 127.4 ps
+     - 161.0 and 165.3 ps
+     - 126.3 and 129.0 ps
    * - ``sqrd_top/core_clk``
      - SS, TT, FF
      - ``TBD(top-route-4)``
@@ -161,10 +161,10 @@ SS and hold at FF as the sign-off does. At the other corners the inputs'
 bounds are tighter than the sign-off's and the outputs' looser, by the
 difference in the reference's arrival between the corners.
 
-For the tile, the reference is a register of the tile's store, at 298.9 ps
-late at SS and 146.9 ps early at FF. Read back with the handed-off views of
-tile-eco-2 alone, the tile's ``func`` constraints leave +10.1 ps of setup at
-SS, the slack of tile-signoff-1. For the top, the references and their
+For the tile, the reference is a register of the tile's cmac, at 299.6 ps
+late at SS and 149.9 ps early at FF. Read back with the handed-off views of
+tile-signoff-2 alone, the tile's ``func`` constraints leave +10.2 ps of setup
+at SS and +3.8 ps of hold at FF, the slacks of tile-signoff-2. For the top, the references and their
 arrivals are ``TBD(top-route-4)``.
 
 .. list-table:: Top ports
@@ -256,7 +256,7 @@ Every flop is an SDFH scan flop, and the chains invert. Each core chain of
 the top runs through one tile's four chains and then through the top's own
 ``core_clk`` flops, and the last chain holds the ``fabric_clk`` flops.
 The tile's four chains hold 1,564 or 1,565 flops each, from the scan shift
-check on tile-eco-2. At fourteen tiles the top has 16 chains. Chains 0 to
+check on tile-signoff-2's netlist. At fourteen tiles the top has 16 chains. Chains 0 to
 13 each run through one tile's four chains and then 403 or 404 of the
 top's own ``core_clk`` flops, chain 14 holds 404 ``core_clk`` flops alone,
 and chain 15 the 160 ``fabric_clk`` flops (placement of top-cts-4).
@@ -313,7 +313,7 @@ with your own sites, since the drop was measured against these alone.
 Layers and keep-outs
 --------------------
 
-The tile's abstract of tile-eco-2 measures 141.264 by 89.1 um, and the
+The tile's abstract of tile-signoff-2 measures 141.264 by 89.1 um, and the
 top's die at fourteen tiles 1,164.672 by 205.47 um (top-cts-4). Signals of the top route on M2
 to M7 and the tiles' up to M6. The abstract of ``sqrd_top`` blocks M1 to M9
 over the whole die, so nothing of yours crosses the block.
