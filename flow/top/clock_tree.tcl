@@ -249,8 +249,8 @@ proc top_balance_children {net clock corner delay_cell} {
     detailed_placement
 }
 
-# Hang each tile's clock pin on a tile trunk from the clock port, with delay cells that bring it to a target arrival
-proc top_hang_tiles {tile_clocks clock corner target driver_cell delay_cell max_wire_length} {
+# Hang each tile's clock pin on a tile trunk from the clock port, a driver by each pin, and return the drivers
+proc top_hang_tiles {tile_clocks clock driver_cell} {
     set block [ord::get_db_block]
     set root [[$block findBTerm $clock] getNet]
     set box [[$block findBTerm $clock] getBBox]
@@ -286,13 +286,11 @@ proc top_hang_tiles {tile_clocks clock corner target driver_cell delay_cell max_
     }
     global_connect
     detailed_placement
+    return $drivers
+}
 
-    # Buffer the trunk along the spine
-    estimate_parasitics -placement
-    repair_clock_nets -max_wire_length $max_wire_length
-    detailed_placement
-
-    # Add delay cells in front of each early driver
+# Add delay cells in front of each early tile driver until its tile's clock pin reaches a target arrival
+proc top_delay_tiles {tile_clocks drivers clock corner target delay_cell} {
     for {set step 0} {$step < 30} {incr step} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
@@ -376,16 +374,20 @@ proc top_gather_far_sinks {clock reach} {
 
 # Delay the early leaves of the register tree, one delay cell a step, until each leaf's registers arrive within a tolerance of a quantile of all the top's registers
 # The tree builder balances the clock gate copies as macros against the registers, and its gated subtrees came 10 to 13 levels deep, so leaves spread by over 400 ps.
-proc top_balance_leaves {clock corner delay_cell quantile tolerance max_steps} {
+# Macro clock pins count as registers, so that a macro on a leaf moves with its registers.
+# A leaf whose latest register would pass the target by more than an overshoot stays as it is. Repair and the tree builder leave nets that drive registers and buffers alike, and delaying such a net raised the latest arrival below it, so its registers get a delay cell of their own.
+proc top_balance_leaves {clock corner delay_cell quantile tolerance max_steps step_delay overshoot macro_pins parasitics} {
     set block [ord::get_db_block]
     for {set step 0} {$step < $max_steps} {incr step} {
-        estimate_parasitics -placement
+        estimate_parasitics -$parasitics
         sta::worst_slack_cmd max
 
         # Group the registers' arrivals by the net at their clock pin
         set leaves {}
+        set leaf_pins {}
+        set below {}
         set arrivals {}
-        foreach pin [top_register_clock_pins] {
+        foreach pin [concat [top_register_clock_pins] $macro_pins] {
             set inst [sta::sta_to_db_inst [$pin instance]]
             set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
             if {![dict exists $times $clock $corner]} {
@@ -396,6 +398,26 @@ proc top_balance_leaves {clock corner delay_cell quantile tolerance max_steps} {
             set name [get_full_name $pin]
             set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
             dict lappend leaves [$net getName] $arrival
+            dict lappend leaf_pins [$net getName] [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+
+            # Count the register on every net above its own too, since delaying a net that drives registers and buffers alike delays them all
+            set above $net
+            for {set depth 0} {$depth < 40} {incr depth} {
+                set driver ""
+                foreach iterm [$above getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+                    break
+                }
+                set above [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+                if {$above eq "NULL"} {
+                    break
+                }
+                dict lappend below $above $arrival
+            }
         }
         if {![llength $arrivals]} {
             error "top_balance_leaves: $clock reaches no register at $corner"
@@ -411,7 +433,20 @@ proc top_balance_leaves {clock corner delay_cell quantile tolerance max_steps} {
         set added 0
         dict for {name times} $leaves {
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            if {$mean >= $target - $tolerance} {
+            set own_latest [tcl::mathfunc::max {*}$times]
+            set net [$block findNet $name]
+            if {$mean >= $target - $tolerance || $own_latest + $step_delay > $target + $overshoot} {
+                continue
+            }
+
+            # Split the registers off a net that drives later subtrees too, with a delay cell of their own
+            if {[dict exists $below $net] && [tcl::mathfunc::max {*}[dict get $below $net]] + $step_delay > $target + $overshoot} {
+                set pins [dict get $leaf_pins $name]
+                lassign [[[lindex $pins 0] getInst] getLocation] x y
+                insert_buffer -buffer_cell $delay_cell -net $name -load_pins [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name "[string map {\\ {} [ _ ] _ . _ / _ $ _} $name]_split_delay_$step"
+                incr added
                 continue
             }
             set driver ""
@@ -437,4 +472,188 @@ proc top_balance_leaves {clock corner delay_cell quantile tolerance max_steps} {
         }
     }
     detailed_placement
+}
+
+# Return the clock arrivals in ps of the top's registers at one corner, keyed by register name, with the driver of each register's clock net
+proc top_register_arrivals {clock corner} {
+    set result {}
+    foreach pin [top_register_clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $times $clock $corner]} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        dict set result [$inst getName] [list [expr {[dict get $times $clock $corner] * 1e12}] $driver]
+    }
+    if {![dict size $result]} {
+        error "top_register_arrivals: $clock reaches no register at $corner"
+    }
+    return $result
+}
+
+# Return whether an instance is a buffer whose output drives registers and no clock cell
+proc top_drives_registers_alone {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Return the buffered nets of a clock outside the tile trunk, each with its driver's place, its arrival and whether it drives registers alone
+proc top_clock_sources {clock corner} {
+    set block [ord::get_db_block]
+
+    # Mark the tile trunk, which no register may join
+    set tile_nets {}
+    set pending [list [$block findNet "${clock}_tiles"]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} {
+            error "top_clock_sources: no tile trunk of $clock"
+        }
+        dict set tile_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+
+    set sources {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+            continue
+        }
+        if {[dict exists $tile_nets [$net getName]]} {
+            continue
+        }
+        set driver ""
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [top_clock_root $net] ne $clock} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        lappend sources [list $net $x $y [top_pin_arrival $driver Y $clock $corner] $leaf]
+    }
+    return $sources
+}
+
+# Move each late sink of the register tree onto a nearby clock net whose arrival brings its registers to a quantile of all the top's registers
+# The tree builder's branches differ in depth, and 77 of some 6,000 registers, ahead of the leaf balancing, came up to 220 ps after the quantile that it delays the rest to.
+# The first pass moves the buffers of late leaves onto the upper tree. The second moves single registers and clock gate copies, and a register that joins the upper tree gets a buffer of its own, whose delay the choice of net allows for.
+proc top_rehome_late_sinks {clock corner quantile tolerance window reach max_added buffer_cell buffer_delay} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $reach]
+    set upper {}
+    foreach pass {leaves sinks} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set registers [top_register_arrivals $clock $corner]
+        if {$pass eq "leaves"} {
+            set sorted [lsort -real [lmap {name entry} $registers { lindex $entry 0 }]]
+            set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+        }
+
+        # Group the registers by the sink to move, a leaf's buffer in the first pass, a register or a clock gate in the second
+        set behind {}
+        dict for {name entry} $registers {
+            lassign $entry arrival driver
+            set driver_name [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+            if {[string match ICG* $driver_name] || ($pass eq "leaves" && [string match BUF* $driver_name])} {
+                dict lappend behind [$driver getName] $arrival
+            } elseif {$pass eq "sinks"} {
+                dict lappend behind $name $arrival
+            }
+        }
+        if {$pass eq "leaves"} {
+            set behind [dict filter $behind script {name times} { top_drives_registers_alone [$block findInst $name] }]
+        }
+        set sources [top_clock_sources $clock $corner]
+
+        # Move each late sink to the nearest net that brings its registers to the target
+        set moved 0
+        set late 0
+        set added {}
+        set unmoved {}
+        dict for {name times} $behind {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            if {$mean <= $target + $tolerance} {
+                continue
+            }
+            incr late
+            set inst [$block findInst $name]
+            set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : ([string match BUF* [[$inst getMaster] getName]] ? "leaf" : "register")}]
+            set input [expr {$kind eq "leaf" ? "A" : "CLK"}]
+            set iterm [$inst findITerm $input]
+            set own [$iterm getNet]
+            set offset [expr {$mean - [top_pin_arrival $inst $input $clock $corner]}]
+            lassign [$inst getLocation] x y
+            set best ""
+            foreach source $sources {
+                lassign $source net source_x source_y arrival leaf
+                if {$kind eq "leaf" && $leaf} {
+                    continue
+                }
+                set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+                set expected [expr {$arrival + $offset + ($kind eq "register" && !$leaf ? $buffer_delay : 0.0)}]
+                if {$distance > $limit || $net eq $own || $expected > $target + $tolerance / 2.0 || $expected < $target - $window} {
+                    continue
+                }
+                if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $max_added} {
+                    continue
+                }
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $net $leaf]
+                }
+            }
+            if {$best eq ""} {
+                lappend unmoved [list $name $mean]
+                continue
+            }
+            lassign $best distance net leaf
+            $iterm disconnect
+            $iterm connect $net
+            dict incr added [$net getName]
+            incr moved
+            if {$kind eq "register" && !$leaf} {
+                lappend upper [list $name $net $x $y]
+            }
+        }
+        foreach entry [lrange [lsort -real -decreasing -index 1 $unmoved] 0 4] {
+            puts [format "Late %s left in place: %s at %.1f ps" [expr {$pass eq "leaves" ? "leaf" : "sink"}] {*}$entry]
+        }
+        puts [format "Rehomed %d of %d late %s of %s at %s, target %.1f ps" $moved $late $pass $clock $corner $target]
+    }
+
+    # Give each register on a net of the upper tree a buffer of its own, so that the leaf balancing delays it alone
+    estimate_parasitics -placement
+    foreach entry $upper {
+        lassign $entry name net x y
+        insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [list "$name/CLK"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name "[string map {\\ {} [ _ ] _ . _ / _ $ _} $name]_rehome"
+    }
+    detailed_placement
+    puts "Gave [llength $upper] rehomed registers a buffer of their own"
 }

@@ -83,15 +83,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -clk_nets
 # Gather the registers that lie far from their leaf
 top_gather_far_sinks core_clk $cts_leaf_reach
 
-# Delay the earlier subtrees below each tap, since the tree builder gives the clock gate copies a tree of their own, then the earlier tap
-set_propagated_clock [all_clocks]
-foreach net $trunk {
-    top_balance_children $net core_clk slow $cts_delay_cell
-}
-top_balance_trunk core_clk slow $cts_delay_cell
-top_balance_leaves core_clk slow $cts_delay_cell $cts_leaf_quantile $cts_leaf_tolerance $cts_leaf_steps
-
-# Hang each SRAM on the nearest leaf of the register tree
+# Hang each SRAM beside the nearest leaf of the register tree ahead of the balancing, since an SRAM's clock pin hung on a balanced leaf made its registers up to 100 ps late
 set leaves {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
@@ -134,18 +126,52 @@ foreach entry $sram_clocks {
     if {$best eq ""} {
         error "cts: no leaf of $root for [[$iterm getInst] getName]"
     }
-    $iterm connect [lindex $best 1]
+
+    # Drive the SRAM from a buffer of its own beside the leaf's, since its clock pin loads as much as 50 registers
+    set leaf_driver ""
+    foreach other [[lindex $best 1] getITerms] {
+        if {[$other isOutputSignal]} {
+            set leaf_driver [$other getInst]
+        }
+    }
+    set name "[string map {\\ {} [ _ ] _ . _} [[$iterm getInst] getName]]_clock_driver"
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cts_root_buffer] $name]
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    set output [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
-puts "Hung [llength $sram_clocks] SRAM clock pins on the register tree"
-
-# Hang the tiles so that their registers meet the top's, one tile insertion delay after the pins
-set target [expr {[top_register_mean core_clk slow] - $tile_insertion}]
-top_hang_tiles $tile_clocks core_clk slow $target $cts_tap_cell $cts_delay_cell $cts_trunk_wire_length
-
-# Buffer the clock nets that now drive too much
-estimate_parasitics -placement
-repair_clock_nets
+global_connect
 detailed_placement
+puts "Hung [llength $sram_clocks] SRAM clock pins on the register tree, each behind a $cts_root_buffer of its own"
+
+# Hang the tiles on a trunk of their own, with a driver by each pin
+set tile_drivers [top_hang_tiles $tile_clocks core_clk $cts_tap_cell]
+
+# Buffer the long clock nets ahead of the balancing, since buffers that repair adds later make their leaves late
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $cts_trunk_wire_length
+detailed_placement
+
+# Delay the earlier subtrees below each tap, since the tree builder gives the clock gate copies a tree of their own, then the earlier tap
+set_propagated_clock [all_clocks]
+foreach net $trunk {
+    top_balance_children $net core_clk slow $cts_delay_cell
+}
+top_balance_trunk core_clk slow $cts_delay_cell
+
+# Move the late sinks to earlier nets nearby, then delay the early leaves
+top_rehome_late_sinks core_clk slow $cts_leaf_quantile $cts_leaf_tolerance $cts_rehome_window $cts_rehome_reach $cts_rehome_max_added \
+    $cts_root_buffer $cts_rehome_buffer_delay
+set sram_pins [lmap iterm [top_clock_pins $sram_master clk] { get_pins "[[$iterm getInst] getName]/clk" }]
+top_balance_leaves core_clk slow $cts_delay_cell $cts_leaf_quantile $cts_leaf_tolerance $cts_leaf_steps $cts_leaf_step_delay $cts_leaf_overshoot $sram_pins placement
+
+# Bring the tiles' pins to one tile insertion delay ahead of the registers' mean
+set target [expr {[top_register_mean core_clk slow] - $tile_insertion}]
+top_delay_tiles $tile_clocks $tile_drivers core_clk slow $target $cts_delay_cell
 
 # Time the tree with the constraints of a built tree
 report_step "constraints after the tree"

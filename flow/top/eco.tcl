@@ -27,12 +27,13 @@ asap7_set_rc
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $asap7_dont_use
 
-# Time the routed wires from an extraction of their own
+# Time the routed wires from an extraction of their own, with the constraints read again, since the ports' budgets take the register nearest the mean arrival at the time of reading
 report_step "timing before the ECO"
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/top/extract.tcl >@ stdout 2>@ stderr
 foreach corner $cts_corners {
     read_spef -corner $corner $build/eco/${design}_route.spef
 }
+read_sdc $sdc_file
 top_report_corners $reports $cts_corners
 foreach corner $cts_corners {
     file rename -force $reports/slack_$corner.txt $reports/slack_${corner}_before_eco.txt
@@ -61,6 +62,7 @@ if {$eco_trim_tiles} {
     foreach corner $cts_corners {
         read_spef -corner $corner $build/eco/${design}_trimmed.spef
     }
+    read_sdc $sdc_file
     top_report_macro_arrivals $reports/tile_arrivals_trimmed.txt core_clk [top_clock_pins $tile_master core_clk]
     top_report_corners $reports $cts_corners
     foreach corner $cts_corners {

@@ -46,16 +46,16 @@ write_def $build/final/$design.def
 write_verilog $build/final/$design.v
 write_verilog -include_pwr_gnd $build/final/${design}_power.v
 
-# Time the routed design from extracted parasitics
+# Time the routed design from extracted parasitics, reading the constraints once the wires are in, since the ports' budgets take the register nearest the mean arrival at the time of reading
 report_step "timing"
 set ::clock_tree_built 1
-read_sdc $sdc_file
 define_process_corner -ext_model_index 0 $asap7_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
 write_spef $build/final/$design.spef
 foreach corner $cts_corners {
     read_spef -corner $corner $build/final/$design.spef
 }
+read_sdc $sdc_file
 report_timing_summary $reports
 top_report_corners $reports $cts_corners
 top_report_clocks $reports/clocks.txt {core_clk fabric_clk}

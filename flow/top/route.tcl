@@ -4,6 +4,7 @@ source flow/top/config.tcl
 source flow/lib/asap7.tcl
 source flow/lib/report.tcl
 source flow/top/procs.tcl
+source flow/top/clock_tree.tcl
 
 set build $::env(FLOW_BUILD)
 set views $::env(FLOW_TILE_VIEWS)
@@ -31,6 +32,10 @@ foreach {layer adjustment} $route_layer_adjustments {
 tee -file $reports/global_route.txt [list global_route -guide_file $build/route/route.guide -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $reports/congestion.rpt -verbose]
 estimate_parasitics -global_routing
+
+# Read the constraints again on these parasitics, since the ports' budgets take the register nearest the mean arrival at the time of reading
+# Read with no wires, they took a register 98 ps after the mean at global route, which cost the chest inputs as much setup.
+read_sdc $sdc_file
 top_report_corners $reports $cts_corners
 foreach corner $cts_corners {
     file rename -force $reports/slack_$corner.txt $reports/slack_${corner}_global.txt
@@ -38,6 +43,29 @@ foreach corner $cts_corners {
 
 # Report the tiles' clock pins on global-route parasitics, for comparison with extraction
 top_report_macro_arrivals $reports/tile_arrivals_global.txt core_clk [top_clock_pins $tile_master core_clk]
+top_report_clocks $reports/clocks_global.txt {core_clk fabric_clk}
+
+# Balance the register tree's leaves again on these parasitics, since the tree was balanced on estimates with clock wires on M5
+# On those estimates the registers spread by 76.9 ps at SS, and on global routes by 129.5 ps, with the spine's west end late.
+if {$route_balance_leaves} {
+    report_step "leaf balancing"
+
+    # Legalize once ahead of the balancing, since insert_buffer crashed in the detailed placer (SIGFPE in pointOffMacro) when no placement had run in the session
+    detailed_placement
+    set sram_pins [lmap iterm [top_clock_pins $sram_master clk] { get_pins "[[$iterm getInst] getName]/clk" }]
+    top_balance_leaves core_clk slow $cts_delay_cell $route_leaf_quantile $cts_leaf_tolerance $cts_leaf_steps $cts_leaf_step_delay $cts_leaf_overshoot \
+        $sram_pins global_routing
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    read_sdc $sdc_file
+    top_report_clocks $reports/clocks_balanced.txt {core_clk fabric_clk}
+    top_report_corners $reports $cts_corners
+    foreach corner $cts_corners {
+        file rename -force $reports/slack_$corner.txt $reports/slack_${corner}_balanced.txt
+    }
+}
 
 # Repair slew and hold on global-route parasitics, the inputs' hold included, with the HB delay cells freed for hold
 # The tree's repair on placement estimates left the inputs out and missed hold by up to 188 ps once extracted.
@@ -54,6 +82,15 @@ estimate_parasitics -global_routing
 top_report_corners $reports $cts_corners
 foreach corner $cts_corners {
     file rename -force $reports/slack_$corner.txt $reports/slack_${corner}_repaired.txt
+}
+
+# Stop here when asked, to judge a placement or a tree without the detailed route's memory and hours
+if {[info exists ::env(FLOW_GLOBAL_ROUTE_ONLY)] && $::env(FLOW_GLOBAL_ROUTE_ONLY)} {
+    top_report_macro_arrivals $reports/tile_arrivals_repaired.txt core_clk [top_clock_pins $tile_master core_clk]
+    top_report_clocks $reports/clocks_repaired.txt {core_clk fabric_clk}
+    write_db $build/route/${design}_global.odb
+    puts "Global route only: stopping before antenna checks and the detailed route"
+    exit
 }
 
 # Repair antennas, which the ASAP7 rules rarely raise

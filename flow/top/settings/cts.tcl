@@ -28,6 +28,18 @@ set cts_leaf_reach 40
 set cts_leaf_quantile 0.9
 set cts_leaf_tolerance 10
 set cts_leaf_steps 24
+
+# Delay no leaf whose latest register would then come more than the overshoot after the quantile, a BUFx4 step being 31.5 ps at SS
+set cts_leaf_step_delay 32
+set cts_leaf_overshoot 30
+# Move a sink more than the tolerance after that quantile onto a net within this reach that brings it at most this window ahead, a net taking a few such sinks at most
+# The window is wide, since the leaf balancing then delays the early leaf that takes the sink.
+set cts_rehome_reach 60
+set cts_rehome_window 250
+set cts_rehome_max_added 4
+
+# Allow for the delay of a BUFx12 that drives one register at SS
+set cts_rehome_buffer_delay 25
 set cts_repair_hold 1
 
 # Leave the inputs' hold unrepaired, since the hold buffers of the chest inputs crowded the west pin column, 1,690 of them within 100 um of the west edge, and global routing overflowed there by 263

@@ -4,6 +4,10 @@ set route_layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_congestion_iterations 50
 set route_end_iteration 64
 
+# Balance the tree's leaves again on global routes, to the same quantile of the registers' arrivals as the tree stage
+set route_balance_leaves 1
+set route_leaf_quantile 0.9
+
 # Repair hold at global route with the HB delay cells, which the platform's rule against *xp* cells bars elsewhere
 set route_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set route_hold_margin 5
