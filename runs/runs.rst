@@ -405,6 +405,17 @@ the top's leave out fill.
      - 0
      - 57,098
      - 65.2%
+   * - top-cts-5
+     - f440059
+     - top at 14 tiles
+     - clock tree, judged at global route
+     - +1.8, -115.2 at global route
+     - 
+     - -123.3, inputs
+     - 0
+     - 
+     - 32,983
+     - 79.6%
 
 The records give the cause and the fix of each.
 
@@ -444,3 +455,4 @@ The records give the cause and the fix of each.
    records/top-place-6
    records/tile-route-2
    records/tile-signoff-2
+   records/top-cts-5
