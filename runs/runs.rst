@@ -416,6 +416,17 @@ the top's leave out fill.
      - 
      - 32,983
      - 79.6%
+   * - top-cts-6
+     - 956e1f8
+     - top at 14 tiles, on tile-signoff-2's views
+     - synthesis to the clock tree, judged at global route
+     - -17.3, -136.4 at global route
+     - -0.06
+     - -112.1, inputs
+     - 0
+     - 
+     - 33,961
+     - 79.6%
 
 The records give the cause and the fix of each.
 
@@ -456,3 +467,4 @@ The records give the cause and the fix of each.
    records/tile-route-2
    records/tile-signoff-2
    records/top-cts-5
+   records/top-cts-6
