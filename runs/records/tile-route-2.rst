@@ -1,5 +1,5 @@
 tile-route-2: the tile's detailed route with the flow of tile-place-6
-====================================================================
+=====================================================================
 
 This run routes the tile's clock tree database of tile-place-6 with the
 tile flow at 990275f, on twelve threads. It carries the fixed outline,
