@@ -1,5 +1,5 @@
 tile-cts-1: the tile's clock tree and global route
-=================================================
+==================================================
 
 This run takes the netlist of tile-place-4 through the clock tree, repair
 at three corners and global routing. It predates the LVT cmac of

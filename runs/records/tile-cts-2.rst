@@ -1,5 +1,5 @@
 tile-cts-2: the clock tree on the LVT cmac netlist
-=================================================
+==================================================
 
 This run takes the netlist of tile-place-5 (the cmac in LVT) through the
 clock tree and repair at three corners, then global routing. Placement was

@@ -1,5 +1,5 @@
 top-cts-2: the tiles hung on a trunk of their own, the register tree left skewed
-===============================================================================
+================================================================================
 
 This run builds the top's tree against views of the tile with its tree
 (tile-cts-2), so that the tile's clock pin gives a real insertion delay of

@@ -1,5 +1,5 @@
 top-flat-2: flat timing with every loaded net annotated, and scan_en on the tree of top-route-3
-==============================================================================================
+===============================================================================================
 
 The project's flat timing script timed the final netlist of top-route-3
 in ``shift`` at SS, every tile instance linked to the tile's final

@@ -1,5 +1,5 @@
 top-place-5: tile chains joined in the RTL, chain ends by their pins
-===================================================================
+====================================================================
 
 The RTL now joins each tile's four chains behind the top's scan input of
 the same index, so the tiles' scan inputs in the netlist are those of the

@@ -1,5 +1,5 @@
 top-route-3: the top again from its floorplan, with the fixes that top-signoff-1 called for
-========================================================================================
+===========================================================================================
 
 This run takes the top from its floorplan to its final database, the
 final stage at commit 9d2a1de, against the same routed tile's views, on six threads and twelve
