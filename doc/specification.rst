@@ -221,7 +221,7 @@ destination.
      - A register (Q5.15) times f (Q0.16)
      - A register, (acc + 2^15) >>> 16, saturated to 20 bits
    * - norm
-     - |P'_rc|^2, four terms
+     - ``|P'_rc|^2``, four terms
      - norm register of the row, exact
    * - norm update
      - |P'_rc|^2
