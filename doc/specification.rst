@@ -158,10 +158,10 @@ the raise to 0.25).
 
 Worst cases that set the widths:
 
-* b' = h_i P' has parts of at most |h_i| = 5.66 (four full-scale entries),
+* b' = h_i P' has parts of at most ``|h_i|`` = 5.66 (four full-scale entries),
   and a vectoring grows its input by the CORDIC gain 1.647 before the gain
   stage, so 9.3 in the b path fits Q5.15.
-* The last rotation sees (2^(s-5), f |b'|), at most (2, 5.66), which grows
+* The last rotation sees (2^(s-5), f ``|b'|``), at most (2, 5.66), which grows
   to 9.9 and fits Q5.15.
 * Store-path rotations turn pairs of entries of one row, of norm at most 1,
   or the constant -1 against a Q entry, of norm at most 1.42, which grows to
@@ -203,7 +203,7 @@ cmac
 ~~~~
 
 The cmac forms one complex product a b or a conj(b), or one squared
-magnitude |a|^2, a cycle, with four 20 x 18 multipliers, and adds it to an
+magnitude ``|a|^2``, a cycle, with four 20 x 18 multipliers, and adds it to an
 accumulator of 48 bits per part. The first operation of a sum clears the
 accumulator. The last one writes the sum, rounded half up, to its
 destination.
@@ -224,7 +224,7 @@ destination.
      - ``|P'_rc|^2``, four terms
      - norm register of the row, exact
    * - norm update
-     - |P'_rc|^2
+     - ``|P'_rc|^2``
      - subtracted from the norm register of the row, exact
    * - step scale
      - p' (Q2.16) times f (Q0.16)
