@@ -375,8 +375,8 @@ proc top_gather_far_sinks {clock reach} {
 # Delay the early leaves of the register tree, one delay cell a step, until each leaf's registers arrive within a tolerance of a quantile of all the top's registers
 # The tree builder balances the clock gate copies as macros against the registers, and its gated subtrees came 10 to 13 levels deep, so leaves spread by over 400 ps.
 # Macro clock pins count as registers, so that a macro on a leaf moves with its registers.
-# A leaf whose latest register would pass the target by more than an overshoot stays as it is. Repair and the tree builder leave nets that drive registers and buffers alike, and delaying such a net raised the latest arrival below it, so its registers get a delay cell of their own.
-proc top_balance_leaves {clock corner delay_cell quantile tolerance max_steps step_delay overshoot macro_pins parasitics} {
+# A leaf whose latest register would pass the target by more than an overshoot stays as it is. Repair and the tree builder leave nets that drive registers and buffers alike, and delaying such a net raised the latest arrival below it, so its registers get a split cell of their own, stronger than the delay cell since it drives the registers itself.
+proc top_balance_leaves {clock corner delay_cell split_cell quantile tolerance max_steps step_delay overshoot macro_pins parasitics} {
     set block [ord::get_db_block]
     for {set step 0} {$step < $max_steps} {incr step} {
         estimate_parasitics -$parasitics
@@ -443,7 +443,7 @@ proc top_balance_leaves {clock corner delay_cell quantile tolerance max_steps st
             if {[dict exists $below $net] && [tcl::mathfunc::max {*}[dict get $below $net]] + $step_delay > $target + $overshoot} {
                 set pins [dict get $leaf_pins $name]
                 lassign [[[lindex $pins 0] getInst] getLocation] x y
-                insert_buffer -buffer_cell $delay_cell -net $name -load_pins [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+                insert_buffer -buffer_cell $split_cell -net $name -load_pins [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                     -buffer_name "[string map {\\ {} [ _ ] _ . _ / _ $ _} $name]_split_delay_$step"
                 incr added

@@ -53,7 +53,7 @@ if {$route_balance_leaves} {
     # Legalize once ahead of the balancing, since insert_buffer crashed in the detailed placer (SIGFPE in pointOffMacro) when no placement had run in the session
     detailed_placement
     set sram_pins [lmap iterm [top_clock_pins $sram_master clk] { get_pins "[[$iterm getInst] getName]/clk" }]
-    top_balance_leaves core_clk slow $cts_delay_cell $route_leaf_quantile $cts_leaf_tolerance $cts_leaf_steps $cts_leaf_step_delay $cts_leaf_overshoot \
+    top_balance_leaves core_clk slow $cts_delay_cell $cts_leaf_split_cell $route_leaf_quantile $cts_leaf_tolerance $cts_leaf_steps $cts_leaf_step_delay $cts_leaf_overshoot \
         $sram_pins global_routing
     global_route -start_incremental
     detailed_placement

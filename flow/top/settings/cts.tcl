@@ -32,6 +32,9 @@ set cts_leaf_steps 24
 # Delay no leaf whose latest register would then come more than the overshoot after the quantile, a BUFx4 step being 31.5 ps at SS
 set cts_leaf_step_delay 32
 set cts_leaf_overshoot 30
+
+# Split a leaf's registers off with a BUFx12, since a BUFx4 driving 20 registers took more than the step and carried them past the target
+set cts_leaf_split_cell BUFx12_ASAP7_75t_R
 # Move a sink more than the tolerance after that quantile onto a net within this reach that brings it at most this window ahead, a net taking a few such sinks at most
 # The window is wide, since the leaf balancing then delays the early leaf that takes the sink.
 set cts_rehome_reach 60
