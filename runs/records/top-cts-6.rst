@@ -77,6 +77,44 @@ balancing can only delay the rest to meet it, so the late branch itself
 needs a shorter path from the spine's tap, with the tap or a second one
 nearer the west end.
 
+Split cells
+-----------
+
+The split cells are BUFx12 cells since b015033, and the tree stage ran again on
+the same placement. The latest register now stays at 942.1 ps through the
+balancing, and the skew after the tree falls from 109.1 to 75.0 ps at SS.
+Global routing has not been run on this tree.
+
+::
+
+   Leaves of core_clk at slow: 963 leaves, registers 868.2 to 942.1 ps, target 910.1 ps, 0 leaves delayed
+   check_stage: slow: WNS -15.3 ps, TNS -34.5 ps, worst hold -112.7 ps, 7 setup violators
+   check_stage: core_clk at slow: insertion 915.8 ps mean, skew 75.0 ps
+   check_stage: core_clk at fast: insertion 537.2 ps mean, skew 58.7 ps
+   check_stage: sram_arrivals.txt: 20 pins, largest offset from the flops' mean 34.9 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after the tree, estimates
+     - BUFx4 split cells
+     - BUFx12 split cells
+   * - core_clk skew at SS and FF
+     - 109.1 and 64.1 ps
+     - 75.0 and 58.7 ps
+   * - setup at SS after repair
+     - -17.3 ps
+     - -15.3 ps
+   * - SRAM clock pins from the registers' mean
+     - 53.1 ps
+     - 34.9 ps
+   * - hold buffers from the tree's repair
+     - 4,872
+     - 4,725
+
+.. image:: ../pictures/top-cts-6b.png
+   :width: 640
+
 What went unchecked
 -------------------
 
