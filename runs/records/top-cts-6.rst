@@ -83,7 +83,11 @@ Split cells
 The split cells are BUFx12 cells since b015033, and the tree stage ran again on
 the same placement. The latest register now stays at 942.1 ps through the
 balancing, and the skew after the tree falls from 109.1 to 75.0 ps at SS.
-Global routing has not been run on this tree.
+On global routes this tree spreads by 123.4 ps, and by 86.0 ps once the
+route stage has balanced its leaves, against 163.8 and 123.0 ps. The
+worst setup path is still a carrier register at the spine's west end into
+the dispatcher, -142.9 ps at SS, with TNS -2.21 ns on 69 endpoints. The
+repair that follows was not read.
 
 ::
 
@@ -92,6 +96,8 @@ Global routing has not been run on this tree.
    check_stage: core_clk at slow: insertion 915.8 ps mean, skew 75.0 ps
    check_stage: core_clk at fast: insertion 537.2 ps mean, skew 58.7 ps
    check_stage: sram_arrivals.txt: 20 pins, largest offset from the flops' mean 34.9 ps
+   Leaves of core_clk at slow: 963 leaves, registers 897.7 to 983.7 ps, target 952.9 ps, 0 leaves delayed
+   slow: wns -142.9, tns -2214.3, whs -127.2, setup_violators 69
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +117,12 @@ Global routing has not been run on this tree.
    * - hold buffers from the tree's repair
      - 4,872
      - 4,725
+   * - skew at SS on global routes, before and after the balancing
+     - 163.8 and 123.0 ps
+     - 123.4 and 86.0 ps
+   * - setup WNS and TNS at SS on global routes, balanced
+     - -136.4 ps, -2.20 ns
+     - -142.9 ps, -2.21 ns
 
 .. image:: ../pictures/top-cts-6b.png
    :width: 640
