@@ -41,18 +41,46 @@ foreach corner $cts_corners {
 
 # Trim the tiles' clock pins on the extracted wires, since no estimate before routing put them within 80 ps of extraction
 # The trunk to the tiles runs in the spine beside few or many signal wires, so its extracted capacitance ranged from 0.08 to 0.18 fF/um.
-if {$eco_trim_tiles} {
-    report_step "tile clock trim"
-    set tile_insertion [top_liberty_insertion $views/${tile_master}_ss.lib core_clk]
-    set target [expr {[top_register_mean core_clk slow] - $tile_insertion}]
-    top_report_macro_arrivals $reports/tile_arrivals_before_trim.txt core_clk [top_clock_pins $tile_master core_clk]
+if {$eco_trim_tiles || $eco_repair_slew || $eco_repair_hold} {
+    report_step "tile clock trim, slew and hold repair"
     set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
     foreach {layer adjustment} $route_layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
-    set trimmed [top_trim_tiles core_clk slow $target $eco_trim_cell $eco_trim_step $eco_trim_tolerance $eco_trim_max_cells $reports/trim.txt]
-    set markers [top_route_changed $trimmed $reports/drc_trim.rpt]
+    set ::trim_new_cells {}
+    set changed {}
+    if {$eco_trim_tiles} {
+        set tile_insertion [top_liberty_insertion $views/${tile_master}_ss.lib core_clk]
+        set target [expr {[top_register_mean core_clk slow] - $tile_insertion}]
+        top_report_macro_arrivals $reports/tile_arrivals_before_trim.txt core_clk [top_clock_pins $tile_master core_clk]
+        set changed [top_trim_tiles core_clk slow $target $eco_trim_cell $eco_trim_step $eco_trim_tolerance $eco_trim_max_cells $reports/trim.txt]
+    }
+
+    # Repair slew with scan_en free, since the route stage's repair skips a net that case analysis holds constant
+    # The clock gates' copies joined their gate's scan enable net after placement had built that net's tree, and on top-route-5 their SE pins read up to 514.8 ps.
+    if {$eco_repair_slew} {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before_eco.txt
+        set before [eco_snapshot]
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin $eco_slew_margin
+        set_case_analysis 0 [get_ports scan_en]
+
+        lappend changed {*}[top_free_changed $before "slew repair"]
+    }
+
+    # Repair hold with delay cells on the extracted wires, with scan_en free so that the scan links are repaired too
+    # The route stage repaired hold on global routes in functional mode, and once extracted the tree had spread from 63.3 to 102.6 ps at SS on top-route-5.
+    if {$eco_repair_hold} {
+        set before [eco_snapshot]
+        unset_case_analysis [get_ports scan_en]
+        unset_dont_use $route_hold_cells
+        repair_timing -hold -hold_margin $eco_buffer_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+        set_dont_use $route_hold_cells
+        set_case_analysis 0 [get_ports scan_en]
+        lappend changed {*}[top_free_changed $before "hold repair"]
+    }
+    set markers [top_route_changed [lsort -unique $changed] $reports/drc_trim.rpt]
     if {$markers} {
         error "eco: $markers router violations after the trim"
     }
@@ -63,7 +91,9 @@ if {$eco_trim_tiles} {
         read_spef -corner $corner $build/eco/${design}_trimmed.spef
     }
     read_sdc $sdc_file
-    top_report_macro_arrivals $reports/tile_arrivals_trimmed.txt core_clk [top_clock_pins $tile_master core_clk]
+    if {$eco_trim_tiles} {
+        top_report_macro_arrivals $reports/tile_arrivals_trimmed.txt core_clk [top_clock_pins $tile_master core_clk]
+    }
     top_report_corners $reports $cts_corners
     foreach corner $cts_corners {
         file rename -force $reports/slack_$corner.txt $reports/slack_${corner}_trimmed.txt

@@ -79,12 +79,33 @@ proc top_trim_tiles {clock corner target cell step tolerance max_cells report} {
     return [lsort -unique $changed]
 }
 
+# Free the cells that a repair added or resized since a snapshot for legalization, and return the nets to route again
+proc top_free_changed {snapshot step} {
+    set instances [lindex $snapshot 0]
+    set freed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $instances $name] \
+                || [eco_footprint [lindex [dict get $instances $name] 0]] ne [eco_footprint [[$inst getMaster] getName]]} {
+            lappend ::trim_new_cells $name
+            incr freed
+        }
+    }
+    set changed [lmap net [eco_changed_nets $snapshot] { $net getName }]
+    puts "ECO: $step changed [llength $changed] nets and freed $freed cells"
+    return $changed
+}
+
 # Legalize the new cells alone, then route again only the nets whose pins changed
 proc top_route_changed {nets drc_report} {
     set block [ord::get_db_block]
+    set free {}
+    foreach name $::trim_new_cells {
+        dict set free $name 1
+    }
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::trim_new_cells [$inst getName]] < 0} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }

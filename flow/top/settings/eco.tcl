@@ -18,3 +18,12 @@ set eco_trim_cell BUFx4_ASAP7_75t_R
 set eco_trim_step 31.5
 set eco_trim_tolerance 16
 set eco_trim_max_cells 6
+
+# Repair slew on the extracted wires before the trim's route, with the route stage's margin in percent
+set eco_repair_slew 1
+set eco_slew_margin 30
+
+# Repair hold with the route stage's delay cells before the trim's route, to this margin in ps
+set eco_repair_hold 1
+set eco_buffer_hold_margin 10
+set eco_hold_buffer_percent 5
