@@ -12,13 +12,23 @@ source flow/top/trim.tcl
 
 set build $::env(FLOW_BUILD)
 set views $::env(FLOW_TILE_VIEWS)
-set reports $build/eco/reports
+
+# Take the routed design, or the first ECO's in a second round, which trims no tile again
+if {![info exists eco_stage]} {
+    set eco_stage eco
+    set eco_source route
+}
+if {$eco_stage ne "eco"} {
+    set eco_trim_tiles 0
+}
+set ::eco_log $build/$eco_stage/$eco_stage.log
+set reports $build/$eco_stage/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
 # Read the routed design at the slow and fast corners
 report_step "read"
-read_db $build/route/$design.odb
+read_db $build/$eco_source/$design.odb
 top_read_repair_lefs $eco_flavours
 top_read_corners $cts_corners [concat $flavours $eco_flavours] $build/lib $views
 set ::clock_tree_built 1
@@ -29,9 +39,10 @@ set_dont_use $asap7_dont_use
 
 # Time the routed wires from an extraction of their own, with the constraints read again, since the ports' budgets take the register nearest the mean arrival at the time of reading
 report_step "timing before the ECO"
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/top/extract.tcl >@ stdout 2>@ stderr
+exec env FLOW_EXTRACT_DB=$build/$eco_source/$design.odb FLOW_EXTRACT_SPEF=$build/$eco_stage/${design}_$eco_source.spef \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/top/extract.tcl >@ stdout 2>@ stderr
 foreach corner $cts_corners {
-    read_spef -corner $corner $build/eco/${design}_route.spef
+    read_spef -corner $corner $build/$eco_stage/${design}_$eco_source.spef
 }
 read_sdc $sdc_file
 top_report_corners $reports $cts_corners
@@ -84,11 +95,11 @@ if {$eco_trim_tiles || $eco_repair_slew || $eco_repair_hold} {
     if {$markers} {
         error "eco: $markers router violations after the trim"
     }
-    write_db $build/eco/${design}_trimmed.odb
-    exec env FLOW_EXTRACT_DB=$build/eco/${design}_trimmed.odb FLOW_EXTRACT_SPEF=$build/eco/${design}_trimmed.spef \
+    write_db $build/$eco_stage/${design}_trimmed.odb
+    exec env FLOW_EXTRACT_DB=$build/$eco_stage/${design}_trimmed.odb FLOW_EXTRACT_SPEF=$build/$eco_stage/${design}_trimmed.spef \
         openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/top/extract.tcl >@ stdout 2>@ stderr
     foreach corner $cts_corners {
-        read_spef -corner $corner $build/eco/${design}_trimmed.spef
+        read_spef -corner $corner $build/$eco_stage/${design}_trimmed.spef
     }
     read_sdc $sdc_file
     if {$eco_trim_tiles} {
@@ -112,13 +123,13 @@ if {[llength $changed]} {
     error "eco: [llength $changed] nets changed, among them [lmap net [lrange $changed 0 4] { $net getName }]"
 }
 eco_check_wires
-write_db $build/eco/$design.odb
-write_def $build/eco/$design.def
+write_db $build/$eco_stage/$design.odb
+write_def $build/$eco_stage/$design.def
 
 # Report on the extracted wires
 report_step "report"
-eco_extract $build/eco/$design.spef $cts_corners
+eco_extract $build/$eco_stage/$design.spef $cts_corners
 report_timing_summary $reports
 top_report_corners $reports $cts_corners
 report_floorplan $reports/floorplan.txt
-report_step "written $build/eco/$design.odb"
+report_step "written $build/$eco_stage/$design.odb"

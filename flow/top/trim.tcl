@@ -110,7 +110,17 @@ proc top_route_changed {nets drc_report} {
             lappend locked $inst
         }
     }
+
+    # Keep the new cells a site clear of their neighbours, so that no routed cell loses a pin's access point to a cell beside it
+    # Pad through the placer's own call, since set_placement_padding looks instances up by name and the database escapes their brackets
+    set padded [lmap name $::trim_new_cells { $block findInst $name }]
+    foreach inst $padded {
+        dpl::set_padding_inst $inst $::eco_cell_padding $::eco_cell_padding
+    }
     detailed_placement
+    foreach inst $padded {
+        dpl::set_padding_inst $inst 0 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -124,8 +134,43 @@ proc top_route_changed {nets drc_report} {
     }
     puts "Trim: [llength $nets] nets changed, $destroyed wires destroyed"
     global_route -end_incremental
-    detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration -verbose 1
+
+    # Route again when the router stops on a pin without an access point, with the wires of every net on that pin's cell destroyed
+    # The router stopped so (DRT-1231) in its third pass after 789 hold cells, and its error names only its code, so the pin is read from the stage's log.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration -verbose 1} message]} {
+            break
+        }
+        set pin [top_access_failure $::eco_log]
+        if {$message ne "DRT-1231" || $pin eq "" || $attempt >= $::eco_route_attempts} {
+            error "top_route_changed: detailed route stopped on attempt $attempt: $message $pin"
+        }
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "top_route_changed: no cell for the pin $pin"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "Trim: attempt $attempt stopped at $pin, its cell's wires destroyed"
+    }
     set markers [detailed_route_num_drvs]
     puts "Trim: router violations $markers"
     return $markers
+}
+
+# Return the pin of the last access point failure in a log, or nothing, with the database's escapes kept in its name
+proc top_access_failure {log} {
+    set channel [open $log r]
+    set pin ""
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} {
+            set pin $name
+        }
+    }
+    close $channel
+    return $pin
 }

@@ -27,3 +27,9 @@ set eco_slew_margin 30
 set eco_repair_hold 1
 set eco_buffer_hold_margin 10
 set eco_hold_buffer_percent 5
+
+# Route the ECO's nets this many times at most, each after the router stopped on a pin without an access point
+set eco_route_attempts 3
+
+# Pad each new cell by this many sites at each side while it is legalized
+set eco_cell_padding 1
