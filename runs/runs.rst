@@ -460,6 +460,17 @@ the top's leave out fill.
      - 0 after seven passes
      - 32,385
      - 
+   * - top-eco-1
+     - 3522fe7 and 511478d
+     - top at 14 tiles
+     - routed ECO of top-route-5, extracted
+     - +5.7
+     - 0.0
+     - -11.6 at FF
+     - 
+     - 0 after seven passes
+     - 33,535
+     - 79.9%
    * - top-four-state-1
      - f650f40
      - top at 14 tiles
@@ -516,3 +527,4 @@ The records give the cause and the fix of each.
    records/top-route-4
    records/top-place-7
    records/top-route-5
+   records/top-eco-1
