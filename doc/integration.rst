@@ -10,8 +10,8 @@ views that you receive, the clocks and port budgets that they assume, how
 you connect resets, scan and supplies, and what the block reserves for
 itself.
 
-A figure marked ``TBD`` needs the top's routed layout at fourteen tiles,
-which is being built, and is filled in from its sign-off.
+A figure marked ``TBD`` comes from the top's hand-off views, which have
+not yet been written from a routed top at fourteen tiles.
 
 Views
 -----

@@ -471,6 +471,28 @@ the top's leave out fill.
      - 0 after seven passes
      - 33,535
      - 79.9%
+   * - top-eco-hold-1
+     - 511478d
+     - top at 14 tiles
+     - second routed ECO, extracted
+     - +5.9
+     - 0.0
+     - -5.3 at FF
+     - 
+     - 0 after six passes
+     - 
+     - 
+   * - top-signoff-3
+     - 511478d
+     - top at 14 tiles
+     - sign-off of top-eco-1's final database
+     - +5.5
+     - 0.0
+     - -11.6 at FF
+     - 
+     - none in 492 windows
+     - 
+     - 
    * - top-four-state-1
      - f650f40
      - top at 14 tiles
@@ -528,3 +550,5 @@ The records give the cause and the fix of each.
    records/top-place-7
    records/top-route-5
    records/top-eco-1
+   records/top-eco-hold-1
+   records/top-signoff-3
