@@ -27,3 +27,36 @@ proc eco_vt_hold {hold_margin setup_margin slow_guard max_passes} {
         }
     }
 }
+
+# Put a delay cell in front of each hold endpoint that the repair left under the margin, pass by pass up to the target, while its setup slack allows
+# repair_timing -hold stopped at -4.0 ps on chest_valid into the enables of eight clock gates without adding a cell, with 124 ps of setup to spare there.
+proc eco_patch_hold {margin target setup_guard cell max_passes} {
+    set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+    set pins [lmap end $ends { [$end vertex] pin }]
+    puts "ECO: [llength $pins] hold endpoints under $margin ps after the repair"
+    set added 0
+    for {set pass 1} {$pass <= $max_passes} {incr pass} {
+        set patched 0
+        foreach pin $pins {
+            set hold [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold >= $target || $setup < $setup_guard} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list "[$inst getName]/[[$iterm getMTerm] getName]"] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_patch_$pass
+            puts [format "ECO: hold patch at %s, hold %.1f ps, setup %.1f ps" $name $hold $setup]
+            incr patched
+        }
+        incr added $patched
+        if {!$patched} {
+            break
+        }
+    }
+    puts [format "ECO: %d delay cells patched hold, worst hold %.1f ps" $added [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    return $added
+}

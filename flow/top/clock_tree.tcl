@@ -657,3 +657,80 @@ proc top_rehome_late_sinks {clock corner quantile tolerance window reach max_add
     detailed_placement
     puts "Gave [llength $upper] rehomed registers a buffer of their own"
 }
+
+# Split each clock net whose sinks see more slew than the limit, with a copy of its driver at the centre of the far half
+# The route stage's leaves run on M2 and M3 where the spine is crowded, and there a BUFx16f leaf of 44 registers over 50 um gave 29 ps at its output and 80.7 ps at its far registers (TT).
+proc top_split_leaves {slew_limit min_sinks} {
+    set block [ord::get_db_block]
+
+    # Find the nets over the limit at any register or macro clock pin
+    set targets {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $slew_limit} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+        set net [$iterm getNet]
+        dict set targets [$net getName] $net
+    }
+
+    set split 0
+    dict for {name net} $targets {
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < $min_sinks || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+            puts "Split: $name left alone, [llength $sinks] sinks"
+            continue
+        }
+        set inst [$driver getInst]
+
+        # Cut the sinks at the median of the longer side, and keep the half on the driver's side
+        set xs [lmap sink $sinks { lindex $sink 1 }]
+        set ys [lmap sink $sinks { lindex $sink 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        set near [lrange $sorted 0 [expr {$half - 1}]]
+        set far [lrange $sorted $half end]
+        set box [$inst getBBox]
+        set own [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        if {$own > [lindex $sorted $half $axis]} {
+            lassign [list $far $near] near far
+        }
+
+        # Copy the driver with its inputs, and move the far half to the copy's own net
+        set base [string map {\\ {} [ _ ] _ . _ / _ $ _} $name]
+        set copy [odb::dbInst_create $block [$inst getMaster] ${base}_split]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set copy_net [odb::dbNet_create $block ${base}_split]
+        $copy_net setSigType [$net getSigType]
+        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+        foreach sink $far {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / double([llength $far]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / double([llength $far]))}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr split
+        puts [format "Split: %s, %d of %d sinks to %s at (%.1f, %.1f)" $name [llength $far] [llength $sinks] [$copy getName] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    puts "Split $split clock nets over $slew_limit ps"
+    return $split
+}

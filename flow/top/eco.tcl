@@ -21,6 +21,7 @@ if {![info exists eco_stage]} {
 if {$eco_stage ne "eco"} {
     set eco_trim_tiles 0
 }
+set eco_split [expr {$eco_stage in $eco_split_stages}]
 set ::eco_log $build/$eco_stage/$eco_stage.log
 set reports $build/$eco_stage/reports
 file mkdir $reports
@@ -68,6 +69,14 @@ if {$eco_trim_tiles || $eco_repair_slew || $eco_repair_hold} {
         set changed [top_trim_tiles core_clk slow $target $eco_trim_cell $eco_trim_step $eco_trim_tolerance $eco_trim_max_cells $reports/trim.txt]
     }
 
+    # Split the clock leaves whose far registers see too much slew
+    # The split nets lose their extracted wires, so repair below times their registers early, which errs on the safe side for hold from them.
+    if {$eco_split} {
+        set before [eco_snapshot]
+        top_split_leaves $eco_split_slew $eco_split_min_sinks
+        lappend changed {*}[top_free_changed $before "leaf split"]
+    }
+
     # Repair slew with scan_en free, since the route stage's repair skips a net that case analysis holds constant
     # The clock gates' copies joined their gate's scan enable net after placement had built that net's tree, and on top-route-5 their SE pins read up to 514.8 ps.
     if {$eco_repair_slew} {
@@ -87,6 +96,9 @@ if {$eco_trim_tiles || $eco_repair_slew || $eco_repair_hold} {
         unset_case_analysis [get_ports scan_en]
         unset_dont_use $route_hold_cells
         repair_timing -hold -hold_margin $eco_buffer_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+        if {$eco_split} {
+            eco_patch_hold $eco_buffer_hold_margin $eco_patch_target $eco_patch_guard $eco_patch_cell $eco_patch_passes
+        }
         set_dont_use $route_hold_cells
         set_case_analysis 0 [get_ports scan_en]
         lappend changed {*}[top_free_changed $before "hold repair"]
