@@ -687,11 +687,30 @@ proc top_split_leaves {slew_limit min_sinks} {
                 lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
-        if {$driver eq "" || [llength $sinks] < $min_sinks || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
-            puts "Split: $name left alone, [llength $sinks] sinks"
+        if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+            puts "Split: $name left alone, driven by no buffer or clock gate"
             continue
         }
         set inst [$driver getInst]
+
+        # Move the driver of a lone macro pin beside that pin
+        # The leaf balancing placed each SRAM's clock driver at the SRAM's origin, 21 um below its clock pin, and 1,126 ohm of M3 gave 67 ps at the pin (TT).
+        if {[llength $sinks] == 1} {
+            set box [[lindex $sinks 0 0] getBBox]
+            set x [expr {[$box xMin] - [[$inst getMaster] getWidth] - [ord::microns_to_dbu 1]}]
+            set y [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend ::trim_new_cells [$inst getName]
+            incr split
+            puts [format "Split: %s, its driver %s moved beside the pin at (%.1f, %.1f)" $name [$inst getName] \
+                [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+            continue
+        }
+        if {[llength $sinks] < $min_sinks} {
+            puts "Split: $name left alone, [llength $sinks] sinks"
+            continue
+        }
 
         # Cut the sinks at the median of the longer side, and keep the half on the driver's side
         set xs [lmap sink $sinks { lindex $sink 1 }]
