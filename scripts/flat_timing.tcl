@@ -77,7 +77,8 @@ close $channel
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/sqrd_top.sdc
+puts "flat_timing: constraints $::env(FLAT_SDC)"
+read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
