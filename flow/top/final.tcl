@@ -14,7 +14,7 @@ set_thread_count $::env(THREADS)
 
 # Read the routed design
 report_step "read"
-read_db $build/eco_hold/$design.odb
+read_db $build/eco_clock/$design.odb
 top_read_repair_lefs $eco_flavours
 top_read_corners $cts_corners [concat $flavours $eco_flavours] $build/lib $views
 
