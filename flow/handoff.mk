@@ -11,7 +11,7 @@ HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
 HANDOFF_TILE_SETTINGS = $(TILE_SETTINGS_FINAL) flow/lib/asap7.tcl flow/top/procs.tcl
 HANDOFF_TOP_SETTINGS = $(call TOP_SETTINGS,$(TOP_STAGES_final)) flow/lib/asap7.tcl flow/lib/views.tcl flow/top/procs.tcl $(TOP_SRAM)
 
-.PHONY: handoff handoff-top-sdc
+.PHONY: handoff
 
 # Views of both levels for chip integration, their constraints read back, and the manifest
 # Give HANDOFF_STAGES= to take the final stages as they stand.
@@ -41,7 +41,13 @@ handoff: $(HANDOFF_STAGES)
 		--outputs sqrd_top.gds $(call HANDOFF_SPEF,sqrd_top) \
 		-- bash -c 'cp $(TOP_FINAL)/sqrd_top.gds $(HANDOFF_TOP)/ && \
 			for spef in $(call HANDOFF_SPEF,sqrd_top); do cp $(TOP_FINAL)/sqrd_top.spef $(HANDOFF_TOP)/$$spef || exit 1; done'
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-top-sdc
+	$(RUN_STAGE) sdc --dir $(HANDOFF_TOP) \
+		--inputs $(TOP_FINAL)/sqrd_top.odb $(TOP_FINAL)/sqrd_top.spef $(TOP_TILE) $(TOP_VIEWS)/sqrd_tile_ff.lib $(TOP_SDC) flow/handoff/sdc.tcl $(HANDOFF_TOP_SETTINGS) \
+		--outputs sqrd_top_func.sdc sqrd_top_shift.sdc $(TOOL_VERSIONS) --timeout 7200 \
+		-- bash -c 'for mode in func shift; do \
+			echo "sdc: sqrd_top in $$mode"; \
+			$(HANDOFF_ENV) HANDOFF_LEVEL=top HANDOFF_FINAL=$(TOP_FINAL) HANDOFF_OUT=$(HANDOFF_TOP) SIGNOFF_MODE=$$mode $(OPENROAD) flow/handoff/sdc.tcl || exit 1; \
+		done'
 	$(RUN_STAGE) check --dir $(HANDOFF) \
 		--inputs $(foreach design,sqrd_tile sqrd_top,$(addprefix $(HANDOFF)/$(design)/$(design),.v _func.sdc _shift.sdc _ss.lib _ff.lib _ss_kit_rc.spef _ff_kit_rc.spef)) \
 			flow/handoff/check_sdc.tcl flow/lib/asap7.tcl \
@@ -56,13 +62,3 @@ handoff: $(HANDOFF_STAGES)
 		--report $(HANDOFF_TILE)/sqrd_tile_vt_mix.txt
 	$(PYTHON) scripts/vt_mix $(TOP_FINAL)/sqrd_top.odb --max-slvt 28 --min-rvt 30 --report $(HANDOFF_TOP)/sqrd_top_vt_mix.txt
 	$(PYTHON) flow/handoff/manifest.py $(HANDOFF)
-
-# The top's standalone constraints from its final database as it stands, which flat timing reads too
-handoff-top-sdc:
-	$(RUN_STAGE) sdc --dir $(HANDOFF_TOP) \
-		--inputs $(TOP_FINAL)/sqrd_top.odb $(TOP_FINAL)/sqrd_top.spef $(TOP_TILE) $(TOP_VIEWS)/sqrd_tile_ff.lib $(TOP_SDC) flow/handoff/sdc.tcl $(HANDOFF_TOP_SETTINGS) \
-		--outputs sqrd_top_func.sdc sqrd_top_shift.sdc $(TOOL_VERSIONS) --timeout 7200 \
-		-- bash -c 'for mode in func shift; do \
-			echo "sdc: sqrd_top in $$mode"; \
-			$(HANDOFF_ENV) HANDOFF_LEVEL=top HANDOFF_FINAL=$(TOP_FINAL) HANDOFF_OUT=$(HANDOFF_TOP) SIGNOFF_MODE=$$mode $(OPENROAD) flow/handoff/sdc.tcl || exit 1; \
-		done'

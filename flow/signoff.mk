@@ -121,9 +121,8 @@ check-scan-shift:
 		|| status=1; \
 	exit $$status
 
-# Flat timing of the top with every tile, in both modes at SS and FF, against the top's handed-off constraints
-# Read flat, the sign-off constraints would count the port budgets from the mean over the tiles' registers too, from a register 16.5 ps earlier at FF than the top's own.
-check-flat-timing: handoff-top-sdc
+# Flat timing of the top with every tile, in both modes at SS and FF
+check-flat-timing:
 	@mkdir -p $(OWN_SUMMARY)
 	$(PYTHON) scripts/flat_timing --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEF) --tile-netlist $(TILE_NETLIST) --tile-spef $(TILE_SPEF) \
-		--sdc $(HANDOFF_TOP)/sqrd_top_{mode}.sdc --out $(OWN_CHECKS)/flat_timing --threads $(THREADS) --summary $(OWN_SUMMARY)/15_flat_timing.txt
+		--out $(OWN_CHECKS)/flat_timing --threads $(THREADS) --summary $(OWN_SUMMARY)/15_flat_timing.txt

@@ -77,8 +77,7 @@ close $channel
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
-puts "flat_timing: constraints $::env(FLAT_SDC)"
-read_sdc $::env(FLAT_SDC)
+read_sdc constraints/sqrd_top.sdc
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
