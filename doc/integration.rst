@@ -10,9 +10,6 @@ views that you receive, the clocks and port budgets that they assume, how
 you connect resets, scan and supplies, and what the block reserves for
 itself.
 
-A figure marked ``TBD`` comes from the top's hand-off views, which have
-not yet been written from a routed top at fourteen tiles.
-
 Views
 -----
 
@@ -109,8 +106,11 @@ period without their hold checks, and the constraints hold them.
 
 The timing models give each clock pin's insertion delay as its clock tree
 paths. The table gives the tile's, from the Liberty views of tile-signoff-2,
-latest and earliest, each for the rising and the falling edge at the
-registers.
+and the top's, from the Liberty views that ``make handoff`` wrote from the
+final database of top-eco-clock-1, latest and earliest, each for the rising
+and the falling edge at the sinks. The top's earliest sinks are the tiles'
+clock pins, which run ahead of the top's registers by one tile insertion
+delay.
 
 .. list-table::
    :header-rows: 1
@@ -132,13 +132,29 @@ registers.
      - 161.0 and 165.3 ps
      - 126.3 and 129.0 ps
    * - ``sqrd_top/core_clk``
-     - SS, TT, FF
-     - ``TBD``
-     - ``TBD``
+     - SS
+     - 889.5 and 973.6 ps
+     - 512.8 and 558.4 ps
+   * - ``sqrd_top/core_clk``
+     - TT
+     - 670.0 and 717.0 ps
+     - 388.3 and 430.0 ps
+   * - ``sqrd_top/core_clk``
+     - FF
+     - 547.1 and 578.1 ps
+     - 301.3 and 319.8 ps
    * - ``sqrd_top/fabric_clk``
-     - SS, TT, FF
-     - ``TBD``
-     - ``TBD``
+     - SS
+     - 104.9 and 109.1 ps
+     - 87.4 and 93.3 ps
+   * - ``sqrd_top/fabric_clk``
+     - TT
+     - 75.3 and 77.8 ps
+     - 62.5 and 65.1 ps
+   * - ``sqrd_top/fabric_clk``
+     - FF
+     - 58.8 and 60.4 ps
+     - 48.0 and 49.4 ps
 
 Inside the top, each tile's clock pin is brought one tile insertion delay
 ahead of the mean arrival at the top's own registers, so a tile's registers
@@ -164,8 +180,12 @@ difference in the reference's arrival between the corners.
 For the tile, the reference is a register of the tile's cmac, at 299.6 ps
 late at SS and 149.9 ps early at FF. Read back with the handed-off views of
 tile-signoff-2 alone, the tile's ``func`` constraints leave +10.2 ps of setup
-at SS and +3.8 ps of hold at FF, the slacks of tile-signoff-2. For the top, the references and their
-arrivals are ``TBD``.
+at SS and +3.8 ps of hold at FF, the slacks of tile-signoff-2. For the top, ``core_clk`` counts from
+``det_rd_data[614]``, at 939.8 ps late at SS and 480.9 ps early at FF, and
+``fabric_clk`` from ``status[63]``, at 134.9 ps late at SS and 57.4 ps
+early at FF, on the final database of top-eco-clock-1. Read back with
+the top's handed-off views and the tile's, the top's ``func`` constraints
+leave +5.7 ps of setup at SS and +5.7 ps of hold at FF.
 
 .. list-table:: Top ports
    :header-rows: 1

@@ -493,6 +493,17 @@ the top's leave out fill.
      - none in 492 windows
      - 
      - 
+   * - top-eco-clock-1
+     - 1e6b079 and 35b82ff
+     - top at 14 tiles
+     - third routed ECO, extracted
+     - +5.7
+     - 0.0
+     - +5.7 at FF
+     - 
+     - 0 after six passes
+     - 
+     - 
    * - top-four-state-1
      - f650f40
      - top at 14 tiles
@@ -552,3 +563,4 @@ The records give the cause and the fix of each.
    records/top-eco-1
    records/top-eco-hold-1
    records/top-signoff-3
+   records/top-eco-clock-1
