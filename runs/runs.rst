@@ -494,7 +494,7 @@ the top's leave out fill.
      - 
      - 
    * - top-eco-clock-1
-     - 1e6b079 and 35b82ff
+     - abd254d, final stage at 35b82ff
      - top at 14 tiles
      - third routed ECO, extracted
      - +5.7
@@ -502,6 +502,17 @@ the top's leave out fill.
      - +5.7 at FF
      - 
      - 0 after six passes
+     - 
+     - 
+   * - top-signoff-4
+     - 35b82ff
+     - top at 14 tiles
+     - sign-off of top-eco-clock-1's final database, SIGNOFF PASS
+     - +5.7
+     - 0.0
+     - +5.8 at FF
+     - 
+     - none in 492 windows
      - 
      - 
    * - top-four-state-1
@@ -564,3 +575,4 @@ The records give the cause and the fix of each.
    records/top-eco-hold-1
    records/top-signoff-3
    records/top-eco-clock-1
+   records/top-signoff-4

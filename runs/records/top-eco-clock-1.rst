@@ -28,7 +28,7 @@ at their centre. A net with one sink gets its driver moved beside the
 pin instead. The stage then repairs slew and hold as the earlier stages
 do. Each hold endpoint that repair leaves under its 10 ps margin gets
 HB2xp67 delay cells in front of it, pass by pass, up to 25 ps, while its
-setup slack stays over 40 ps. It ran at 1e6b079 (a first attempt, without
+setup slack stays over 40 ps. It ran at abd254d (a first attempt at 1e6b079, without
 the SRAM drivers' move, was stopped in its detailed route) on twelve
 threads for the router.
 
