@@ -69,9 +69,9 @@ mean arrival of all registers, the tiles' among them, and at FF that is a
 tile register 16.5 ps earlier than the top's own reference. The hold
 patch's target of 25 ps covered that difference on the endpoints that it
 touched, but the repair brought the other input paths to its 10 ps margin
-only. One miss, -4.7 ps into the scan input of a register in
-``tile[1]``'s feed logic, does not start at a port and has not been
-traced.
+only. The miss of -4.7 ps into the scan input of a register in
+``tile[1]``'s feed logic starts at ``scan_in[1]``, a port too, as a
+session of its own showed.
 
 The four-state check did not run again, since neither the RTL nor the
 synthesized netlists changed, and its miss from top-four-state-1 stands.
