@@ -133,29 +133,34 @@ proc top_route_changed {nets drc_report} {
         }
     }
     puts "Trim: [llength $nets] nets changed, $destroyed wires destroyed"
-    global_route -end_incremental
 
-    # Route again when the router stops on a pin without an access point, with the wires of every net on that pin's cell destroyed
-    # The router stopped so (DRT-1231) in its third pass after 789 hold cells, and its error names only its code, so the pin is read from the stage's log.
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration -verbose 1} message]} {
-            break
-        }
-        set pin [top_access_failure $::eco_log]
-        if {$message ne "DRT-1231" || $pin eq "" || $attempt >= $::eco_route_attempts} {
-            error "top_route_changed: detailed route stopped on attempt $attempt: $message $pin"
-        }
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "top_route_changed: no cell for the pin $pin"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    # Unroute the nets of the pins on which this stage's router stopped before
+    set unrouted 0
+    if {[dict exists $::eco_unroute_pins $::eco_stage]} {
+        foreach pin [dict get $::eco_unroute_pins $::eco_stage] {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "top_route_changed: no cell for the pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
+                incr unrouted
             }
         }
-        puts "Trim: attempt $attempt stopped at $pin, its cell's wires destroyed"
+        puts "Trim: $unrouted nets unrouted at pins without access before"
+    }
+    global_route -end_incremental
+
+    # Stop with the pin when the router finds one without an access point, rather than route again in the same session
+    # On top-route-6 a second route after such a stop stalled at 307 markers, shorts among them, where the first had 369 after its second pass.
+    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration -verbose 1} message]} {
+        set pin [top_access_failure $::eco_log]
+        if {$message eq "DRT-1231" && $pin ne ""} {
+            error "top_route_changed: the router found no access point at $pin; add it to the stage's entry of eco_unroute_pins"
+        }
+        error "top_route_changed: detailed route stopped: $message"
     }
     set markers [detailed_route_num_drvs]
     puts "Trim: router violations $markers"

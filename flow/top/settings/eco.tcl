@@ -28,8 +28,11 @@ set eco_repair_hold 1
 set eco_buffer_hold_margin 10
 set eco_hold_buffer_percent 5
 
-# Route the ECO's nets this many times at most, each after the router stopped on a pin without an access point
-set eco_route_attempts 3
+# Unroute the nets of these pins in each stage before its route, since the router stopped on them without an access point (DRT-1231) on nets the stage had not touched
+# The router stops so at fixed thread counts on the same pins, so each entry holds for the inputs that showed it.
+set eco_unroute_pins {
+    eco {{column\[2\].u_result_stage.data_out\[119\]$_DFF_P_/SI}}
+}
 
 # Pad each new cell by this many sites at each side while it is legalized
 set eco_cell_padding 1
