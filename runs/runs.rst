@@ -559,6 +559,29 @@ the top's leave out fill.
      - 0
      - 
      - 
+   * - top-eco-route-1
+     - 1c78bc5
+     - top at 14 tiles
+     - three ways to route an ECO's changed nets alone, on a copy of
+       top-eco-clock-1's database
+     - 
+     - 
+     - 
+     - 
+     - 0 or 1 more than the untouched database
+     - 
+     - 
+   * - top-eco-2
+     - 1c78bc5, then 7544874
+     - top at 14 tiles, R23
+     - routed ECO of top-route-6, extracted
+     - +17.8
+     - 0.0
+     - -42.1 at FF
+     - 
+     - 307 after a retry, then 0 after eight passes
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -612,3 +635,5 @@ The records give the cause and the fix of each.
    records/top-flat-3
    records/top-four-state-2
    records/top-route-6
+   records/top-eco-route-1
+   records/top-eco-2
