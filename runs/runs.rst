@@ -582,6 +582,17 @@ the top's leave out fill.
      - 307 after a retry, then 0 after eight passes
      - 
      - 
+   * - top-eco-hold-2
+     - 7544874
+     - top at 14 tiles, R23
+     - second routed ECO, extracted
+     - +0.6
+     - 0.0
+     - -43.0 at FF
+     - 
+     - 0 after six passes
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -637,3 +648,4 @@ The records give the cause and the fix of each.
    records/top-route-6
    records/top-eco-route-1
    records/top-eco-2
+   records/top-eco-hold-2
