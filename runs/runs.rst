@@ -593,6 +593,17 @@ the top's leave out fill.
      - 0 after six passes
      - 
      - 
+   * - top-eco-clock-2
+     - 7544874
+     - top at 14 tiles, R23
+     - third routed ECO and final stage, extracted
+     - +5.5
+     - 0.0
+     - -17.4 at FF
+     - 
+     - 0 after six passes
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -649,3 +660,4 @@ The records give the cause and the fix of each.
    records/top-eco-route-1
    records/top-eco-2
    records/top-eco-hold-2
+   records/top-eco-clock-2
