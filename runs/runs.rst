@@ -604,6 +604,18 @@ the top's leave out fill.
      - 0 after six passes
      - 
      - 
+   * - top-signoff-5
+     - 7544874
+     - top at 14 tiles, R23
+     - sign-off's timing checks, SIGNOFF FAIL on hold at FF, a port
+       register's skew and ``fabric_clk`` register slew
+     - +6.9
+     - 0.0
+     - -14.5 at FF
+     - 
+     - 
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -661,3 +673,4 @@ The records give the cause and the fix of each.
    records/top-eco-2
    records/top-eco-hold-2
    records/top-eco-clock-2
+   records/top-signoff-5
