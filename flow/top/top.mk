@@ -71,14 +71,11 @@ TOP_STAGE_INPUTS := $(TOP_SDC) $(TOP_LIBRARY) flow/top/clock_tree.tcl $(TOP_CORN
 TOP_TILE_GDS ?= $(wildcard $(BUILD)/sqrd_tile/final/sqrd_tile.gds)
 TOP_CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# Pass the router's missing pin access in the routed ECO stages, whose route runs again with that pin's cell unrouted and stops the stage if it fails again
-TOP_HANDLED = $(if $(filter eco eco_hold eco_clock,$(1)),--handled DRT-1231)
-
 # Run one stage of the top after placement: the script, any further command, the picture and the report check
 define top_stage
 	$(RUN_STAGE) $(1) --dir $(TOP_BUILD)/$(1) \
 		--inputs $(TOP_BUILD)/$(2)/sqrd_top.odb flow/top/$(1).tcl $(call TOP_SETTINGS,$(TOP_STAGES_$(1))) $(TOP_STAGE_INPUTS) $(3) \
-		--outputs sqrd_top.odb sqrd_top.png reports/check.txt $(4) $(TOOL_VERSIONS) --timeout 14400 $(call TOP_HANDLED,$(1)) \
+		--outputs sqrd_top.odb sqrd_top.png reports/check.txt $(4) $(TOOL_VERSIONS) --timeout 14400 \
 		-- bash -c '$(TOP_ENV) $(if $(filter route eco eco_hold eco_clock,$(1)),THREADS=$(ROUTE_THREADS)) $(OPENROAD) flow/top/$(1).tcl && $(5) \
 			$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/$(1)/sqrd_top.def $(TOP_BUILD)/$(1)/sqrd_top.png $(TOP_LEFS) && \
 			$(PYTHON) flow/top/check_stage.py $(1) $(TOP_BUILD)/$(1)/reports > $(TOP_BUILD)/$(1)/reports/check.txt; \
