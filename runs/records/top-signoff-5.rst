@@ -57,13 +57,15 @@ checks read as follows.
    * - clock tree
      - fails on the ``fabric_clk`` register slew above, core clock skew 77.9,
        84.6 and 93.3 ps at SS, TT and FF
-   * - flat timing in ``func`` at SS
-     - setup +6.9 ps, hold +6.1 ps
+   * - flat timing in ``func``
+     - setup +6.9 ps and hold +6.1 ps at SS, setup +250.4 ps and hold -14.5 ps
+       at FF from ``chest_valid``, as the sign-off reads it, every loaded net
+       annotated, at most 23 minutes and 17.7 GB a session, fail
 
 What went unchecked
 -------------------
 
 DRC, LVS, IR drop, routing rules and the other checks of the full
-sign-off did not run on this database, nor flat timing at FF or in
-``shift``, nor the four-state check on its netlist (the RTL and
+sign-off did not run on this database, nor flat timing in ``shift``,
+nor the four-state check on its netlist (the RTL and
 synthesized netlists passed in top-four-state-2). No record run was made.
