@@ -376,14 +376,19 @@ proc top_gather_far_sinks {clock reach} {
 # The tree builder balances the clock gate copies as macros against the registers, and its gated subtrees came 10 to 13 levels deep, so leaves spread by over 400 ps.
 # Macro clock pins count as registers, so that a macro on a leaf moves with its registers.
 # A leaf whose latest register would pass the target by more than an overshoot stays as it is. Repair and the tree builder leave nets that drive registers and buffers alike, and delaying such a net raised the latest arrival below it, so its registers get a split cell of their own, stronger than the delay cell since it drives the registers itself.
-proc top_balance_leaves {clock corner delay_cell split_cell quantile tolerance max_steps step_delay overshoot macro_pins parasitics} {
+proc top_balance_leaves {clock corner delay_cell split_cell quantile tolerance max_steps step_delay overshoot macro_pins parasitics port_registers port_advance} {
     set block [ord::get_db_block]
+    set port_names {}
+    foreach name $port_registers {
+        dict set port_names $name 1
+    }
     for {set step 0} {$step < $max_steps} {incr step} {
         estimate_parasitics -$parasitics
         sta::worst_slack_cmd max
 
         # Group the registers' arrivals by the net at their clock pin
         set leaves {}
+        set port_leaves {}
         set leaf_pins {}
         set below {}
         set arrivals {}
@@ -398,6 +403,9 @@ proc top_balance_leaves {clock corner delay_cell split_cell quantile tolerance m
             set name [get_full_name $pin]
             set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
             dict lappend leaves [$net getName] $arrival
+            if {[dict exists $port_names [$inst getName]]} {
+                dict set port_leaves [$net getName] 1
+            }
             dict lappend leaf_pins [$net getName] [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
 
             # Count the register on every net above its own too, since delaying a net that drives registers and buffers alike delays them all
@@ -435,12 +443,13 @@ proc top_balance_leaves {clock corner delay_cell split_cell quantile tolerance m
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
             set own_latest [tcl::mathfunc::max {*}$times]
             set net [$block findNet $name]
-            if {$mean >= $target - $tolerance || $own_latest + $step_delay > $target + $overshoot} {
+            set own_target [expr {[dict exists $port_leaves $name] ? $target - $port_advance : $target}]
+            if {$mean >= $own_target - $tolerance || $own_latest + $step_delay > $own_target + $overshoot} {
                 continue
             }
 
             # Split the registers off a net that drives later subtrees too, with a delay cell of their own
-            if {[dict exists $below $net] && [tcl::mathfunc::max {*}[dict get $below $net]] + $step_delay > $target + $overshoot} {
+            if {[dict exists $below $net] && [tcl::mathfunc::max {*}[dict get $below $net]] + $step_delay > $own_target + $overshoot} {
                 set pins [dict get $leaf_pins $name]
                 lassign [[[lindex $pins 0] getInst] getLocation] x y
                 insert_buffer -buffer_cell $split_cell -net $name -load_pins [lmap iterm $pins { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
@@ -465,8 +474,8 @@ proc top_balance_leaves {clock corner delay_cell split_cell quantile tolerance m
                 -buffer_name "[string map {\\ {} [ _ ] _ . _ / _} [$driver getName]]_leaf_delay_$step"
             incr added
         }
-        puts [format "Leaves of %s at %s: %d leaves, registers %.1f to %.1f ps, target %.1f ps, %d leaves delayed" \
-            $clock $corner [dict size $leaves] [lindex $sorted 0] [lindex $sorted end] $target $added]
+        puts [format "Leaves of %s at %s: %d leaves, registers %.1f to %.1f ps, target %.1f ps, %d port register leaves %.1f ps ahead, %d leaves delayed" \
+            $clock $corner [dict size $leaves] [lindex $sorted 0] [lindex $sorted end] $target [dict size $port_leaves] $port_advance $added]
         if {!$added} {
             break
         }
@@ -752,4 +761,48 @@ proc top_split_leaves {slew_limit min_sinks} {
     }
     puts "Split $split clock nets over $slew_limit ps"
     return $split
+}
+
+# Return the registers whose data inputs a port reaches through logic alone
+proc top_input_registers {ports} {
+    set block [ord::get_db_block]
+    set registers {}
+    set seen {}
+    set pending {}
+    foreach port $ports {
+        set bterm [$block findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "top_input_registers: no net on port [get_full_name $port]"
+        }
+        lappend pending [$bterm getNet]
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[$master isSequential]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    dict set registers [$inst getName] 1
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
 }

@@ -167,7 +167,10 @@ top_balance_trunk core_clk slow $cts_delay_cell
 top_rehome_late_sinks core_clk slow $cts_leaf_quantile $cts_leaf_tolerance $cts_rehome_window $cts_rehome_reach $cts_rehome_max_added \
     $cts_root_buffer $cts_rehome_buffer_delay
 set sram_pins [lmap iterm [top_clock_pins $sram_master clk] { get_pins "[[$iterm getInst] getName]/clk" }]
-top_balance_leaves core_clk slow $cts_delay_cell $cts_leaf_split_cell $cts_leaf_quantile $cts_leaf_tolerance $cts_leaf_steps $cts_leaf_step_delay $cts_leaf_overshoot $sram_pins placement
+set port_registers [top_input_registers [get_ports $cts_port_inputs -filter "direction == input"]]
+puts "Found [llength $port_registers] registers behind the core's data inputs"
+top_balance_leaves core_clk slow $cts_delay_cell $cts_leaf_split_cell $cts_leaf_quantile $cts_leaf_tolerance $cts_leaf_steps $cts_leaf_step_delay $cts_leaf_overshoot $sram_pins placement \
+    $port_registers $cts_port_advance
 
 # Bring the tiles' pins to one tile insertion delay ahead of the registers' mean
 set target [expr {[top_register_mean core_clk slow] - $tile_insertion}]

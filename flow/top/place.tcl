@@ -96,6 +96,34 @@ foreach {pattern fraction} $place_spine_middle_cells {
     puts "Pinned $index registers matching $pattern at x = [format %.1f [ord::dbu_to_microns $middle_x]] um"
 }
 
+# Pin the fabric reset synchronizer below the fabric_clk port, since core_rst_n on the west edge otherwise draws it into the spine
+# Placed there, 360 um from the register file, its first stage came 194 ps after the register file's mean clock arrival at SS, and the fabric_clk tree spread along the spine to reach it.
+set fabric_port [[$block findBTerm fabric_clk] getBBox]
+set fabric_x [expr {([$fabric_port xMin] + [$fabric_port xMax]) / 2}]
+set fabric_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $fabric_x && [$box xMax] >= $fabric_x + [microns_to_dbu 10] && ($fabric_row eq "" || [$box yMin] > [[$fabric_row getBBox] yMin])} {
+        set fabric_row $row
+    }
+}
+if {$fabric_row eq ""} {
+    error "place: no row under the fabric_clk port at x = [format %.1f [ord::dbu_to_microns $fabric_x]] um"
+}
+set fabric_members {}
+foreach inst [$block getInsts] {
+    if {[string match $place_fabric_reset_cells [$inst getName]]} {
+        $inst setLocation [expr {$fabric_x + [llength $fabric_members] * $step}] [[$fabric_row getBBox] yMin]
+        $inst setOrient [$fabric_row getOrient]
+        $inst setPlacementStatus LOCKED
+        lappend fabric_members $inst
+    }
+}
+if {![llength $fabric_members]} {
+    error "place: no cell matches $place_fabric_reset_cells"
+}
+puts "Pinned [llength $fabric_members] cells of the fabric reset synchronizer at ([format %.1f [ord::dbu_to_microns $fabric_x]], [format %.1f [ord::dbu_to_microns [[$fabric_row getBBox] yMin]]]) um"
+
 # Hold the spine's east end to a lower density, so that the store writer's logic spreads into the store region's channels
 # At 14 tiles that logic packed into the last 35 um of the spine, and global routing took 40 extra iterations and long detours there.
 set store_x [ord::dbu_to_microns [$core xMax]]
@@ -121,7 +149,7 @@ global_placement -timing_driven -density $place_density
 # Remove the partial blockage, which the detailed placer would take for a full one
 odb::dbBlockage_destroy $east_end
 odb::dbBlockage_destroy $west_end
-foreach member [concat $members $middle_members] {
+foreach member [concat $members $middle_members $fabric_members] {
     $member setPlacementStatus PLACED
 }
 

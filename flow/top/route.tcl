@@ -53,8 +53,9 @@ if {$route_balance_leaves} {
     # Legalize once ahead of the balancing, since insert_buffer crashed in the detailed placer (SIGFPE in pointOffMacro) when no placement had run in the session
     detailed_placement
     set sram_pins [lmap iterm [top_clock_pins $sram_master clk] { get_pins "[[$iterm getInst] getName]/clk" }]
+    set port_registers [top_input_registers [get_ports $cts_port_inputs -filter "direction == input"]]
     top_balance_leaves core_clk slow $cts_delay_cell $cts_leaf_split_cell $route_leaf_quantile $cts_leaf_tolerance $cts_leaf_steps $cts_leaf_step_delay $cts_leaf_overshoot \
-        $sram_pins global_routing
+        $sram_pins global_routing $port_registers $cts_port_advance
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental

@@ -33,6 +33,11 @@ set cts_leaf_steps 24
 set cts_leaf_step_delay 32
 set cts_leaf_overshoot 30
 
+# Hold the leaves of the registers that the core's data inputs reach this far ahead of the quantile, since those inputs' hold budget of zero counts from the registers' mean
+# The dispatcher's leaf at the spine's west end, delayed one step at SS, came 105 ps after the reference register at FF, where its long trunk wires weigh more than the delay cells elsewhere, and missed chest_valid's hold by 14.5 ps.
+set cts_port_inputs {chest_* det_*}
+set cts_port_advance 50
+
 # Split a leaf's registers off with a BUFx12, since a BUFx4 driving 20 registers took more than the step and carried them past the target
 set cts_leaf_split_cell BUFx12_ASAP7_75t_R
 # Move a sink more than the tolerance after that quantile onto a net within this reach that brings it at most this window ahead, a net taking a few such sinks at most

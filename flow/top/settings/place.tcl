@@ -12,6 +12,7 @@ set place_dispatcher_pitch 3.24
 set place_west_end_width 60.0
 set place_west_end_density 60
 set place_spine_middle_cells {carrier_start_middle* 0.5 carrier_last_middle* 0.6}
+set place_fabric_reset_cells u_fabric_reset_sync.*
 set place_repair_timing 1
 set place_repair_flavours {LVT}
 set place_max_wire_length 200
