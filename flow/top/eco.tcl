@@ -22,6 +22,7 @@ if {$eco_stage ne "eco"} {
     set eco_trim_tiles 0
 }
 set eco_split [expr {$eco_stage in $eco_split_stages}]
+set eco_patch [expr {$eco_stage in $eco_patch_stages}]
 set ::eco_log $build/$eco_stage/$eco_stage.log
 set reports $build/$eco_stage/reports
 file mkdir $reports
@@ -96,7 +97,7 @@ if {$eco_trim_tiles || $eco_repair_slew || $eco_repair_hold} {
         unset_case_analysis [get_ports scan_en]
         unset_dont_use $route_hold_cells
         repair_timing -hold -hold_margin $eco_buffer_hold_margin -max_buffer_percent $eco_hold_buffer_percent
-        if {$eco_split} {
+        if {$eco_patch} {
             eco_patch_hold $eco_buffer_hold_margin $eco_patch_target $eco_patch_guard $eco_patch_cell $eco_patch_passes
         }
         set_dont_use $route_hold_cells

@@ -37,16 +37,20 @@ set eco_unroute_pins {
 # Pad each new cell by this many sites at each side while it is legalized
 set eco_cell_padding 1
 
-# Split clock leaves and patch the hold that repair leaves in these rounds only, on the earlier rounds' extracted wires
+# Split clock leaves in these rounds only, on the earlier rounds' extracted wires
 set eco_split_stages {eco_clock}
+
+# Patch the hold that repair leaves in every round, since repair_timing -hold stopped on the same chest_valid endpoints in each
+set eco_patch_stages {eco eco_hold eco_clock}
 
 # Split a clock net whose sinks exceed this slew at SS, about 48 ps at TT, since slew on these wire-bound leaves reads 1.15 times its TT value at SS
 set eco_split_slew 55
 set eco_split_min_sinks 8
 
-# Patch each hold endpoint that repair leaves under its margin up to this target, by HB2xp67 cells while setup keeps this guard
+# Patch each hold endpoint that repair leaves under its margin up to this target, by HB2xp67 cells at pins whose setup slack keeps this guard
 # The target covers the 16.5 ps by which flat timing's port budgets count from an earlier register than the sign-off's.
+# The guard is one such cell's 51.6 ps at SS and a margin.
 set eco_patch_target 25
-set eco_patch_guard 40
+set eco_patch_guard 70
 set eco_patch_cell HB2xp67_ASAP7_75t_R
 set eco_patch_passes 4
