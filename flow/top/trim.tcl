@@ -153,6 +153,12 @@ proc top_route_changed {nets drc_report} {
     }
     global_route -end_incremental
 
+    # Keep the routes of a stage that changed nothing, since the router's first passes alone take some 18 minutes over the whole die
+    if {!$destroyed && !$unrouted && ![llength $::trim_new_cells]} {
+        puts "Trim: nothing changed, routes kept"
+        return 0
+    }
+
     # Stop with the pin when the router finds one without an access point, rather than route again in the same session
     # On top-route-6 a second route after such a stop stalled at 307 markers, shorts among them, where the first had 369 after its second pass.
     if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration -verbose 1} message]} {
