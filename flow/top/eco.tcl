@@ -20,6 +20,7 @@ if {![info exists eco_stage]} {
 }
 if {$eco_stage ne "eco"} {
     set eco_trim_tiles 0
+    set eco_trim_trunk 0
 }
 set eco_split [expr {$eco_stage in $eco_split_stages}]
 set eco_patch [expr {$eco_stage in $eco_patch_stages}]
@@ -63,11 +64,16 @@ if {$eco_trim_tiles || $eco_repair_slew || $eco_repair_hold} {
     global_route -start_incremental
     set ::trim_new_cells {}
     set changed {}
+
+    # Trim the register tree's two taps first, since the route stage balanced them on global routes, which read the store tap's registers 65 ps later against the spine's than extraction does
+    if {$eco_trim_trunk} {
+        set changed [top_trim_trunk core_clk slow $eco_trim_cell $eco_trim_step $eco_trim_max_cells $reports/trunk_trim.txt]
+    }
     if {$eco_trim_tiles} {
         set tile_insertion [top_liberty_insertion $views/${tile_master}_ss.lib core_clk]
         set target [expr {[top_register_mean core_clk slow] - $tile_insertion}]
         top_report_macro_arrivals $reports/tile_arrivals_before_trim.txt core_clk [top_clock_pins $tile_master core_clk]
-        set changed [top_trim_tiles core_clk slow $target $eco_trim_cell $eco_trim_step $eco_trim_tolerance $eco_trim_max_cells $reports/trim.txt]
+        lappend changed {*}[top_trim_tiles core_clk slow $target $eco_trim_cell $eco_trim_step $eco_trim_tolerance $eco_trim_max_cells $reports/trim.txt]
     }
 
     # Split the clock leaves whose far registers see too much slew

@@ -20,10 +20,50 @@ proc top_trim_chain {driver cell} {
     }
 }
 
+# Put delay cells in front of the earlier of the register tree's two taps until the means of their registers meet within half a step, and return the nets whose pins changed
+proc top_trim_trunk {clock corner cell step max_cells report} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set means {}
+    foreach region {spine store} {
+        set tap [$block findInst "${clock}_${region}_tap"]
+        if {$tap eq "NULL"} {
+            error "top_trim_trunk: no $region tap of $clock"
+        }
+        dict set means $region [top_mean_behind [[$tap findITerm Y] getNet] $clock $corner]
+    }
+    set gap [expr {[dict get $means spine] - [dict get $means store]}]
+    set early [expr {$gap > 0 ? "store" : "spine"}]
+    set cells [expr {min($max_cells, round(abs($gap) / $step))}]
+    set tap [$block findInst "${clock}_${early}_tap"]
+    lassign [$tap getLocation] x y
+    set changed {}
+    for {set index 0} {$index < $cells} {incr index} {
+        insert_buffer -buffer_cell $cell -net [[[$tap findITerm A] getNet] getName] -load_pins [list "[$tap getName]/A"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "${clock}_${early}_trim_$index"
+        set inst ""
+        foreach other [[[$tap findITerm A] getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set inst [$other getInst]
+            }
+        }
+        if {$inst eq "" || [[$inst getMaster] getName] ne $cell} {
+            error "top_trim_trunk: no $cell in front of [$tap getName] after the insertion"
+        }
+        lappend changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+        lappend ::trim_new_cells [$inst getName]
+    }
+    set channel [open $report w]
+    puts $channel [format "%s at %s: spine %.1f ps, store %.1f ps, %d cells in front of the %s tap" $clock $corner \
+        [dict get $means spine] [dict get $means store] $cells $early]
+    close $channel
+    puts [exec cat $report]
+    return [lsort -unique $changed]
+}
+
 # Add or take out delay cells in front of each tile's clock driver until its pin meets the target within half a step, and return the nets whose pins changed
 proc top_trim_tiles {clock corner target cell step tolerance max_cells report} {
     set block [ord::get_db_block]
-    set ::trim_new_cells {}
     set channel [open $report w]
     puts $channel [format "%-28s %10s %10s %8s %6s" pin arrival target offset cells]
     set changed {}

@@ -12,6 +12,9 @@ set eco_flavours {LVT SLVT}
 set eco_slow_guard 30
 set eco_hold_passes 10
 
+# Trim the earlier tap of the register tree on extracted wires by the same delay cells, since the route stage balances the taps on global routes
+set eco_trim_trunk 1
+
 # Trim each tile's clock pin on extracted wires by BUFx4 delay cells, each about 31.5 ps at SS in the tiles' chains
 set eco_trim_tiles 1
 set eco_trim_cell BUFx4_ASAP7_75t_R
