@@ -9,7 +9,6 @@ TOP_SETTINGS = $(TOP_CONFIG) $(foreach stage,$(1),flow/top/settings/$(stage).tcl
 TOP_STAGES_cts := synth floorplan place cts
 TOP_STAGES_route := $(TOP_STAGES_cts) route
 TOP_STAGES_eco := $(TOP_STAGES_route) eco
-TOP_STAGES_eco_hold := $(TOP_STAGES_eco)
 TOP_STAGES_eco_clock := $(TOP_STAGES_eco)
 TOP_STAGES_final := $(TOP_STAGES_eco) final
 TOP_SDC := constraints/sqrd_top.sdc
@@ -23,7 +22,7 @@ TOP_RTL = $(shell $(PYTHON) -c 'import json; top = json.load(open("designs/sqrd_
 TOP_ENV = FLOW_BUILD=$(TOP_BUILD) FLOW_TILE_VIEWS=$(TOP_VIEWS) FLOW_TILE_LIB=$(TOP_VIEWS)/sqrd_tile_ss.lib THREADS=$(THREADS)
 TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(abspath $(TOP_VIEWS))/sqrd_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-eco top-eco-hold top-eco-clock top-final top-signoff
+.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-eco top-eco-clock top-final top-signoff
 
 # Synthesis, the tile and the SRAM as black boxes
 top-synth:
@@ -76,7 +75,7 @@ define top_stage
 	$(RUN_STAGE) $(1) --dir $(TOP_BUILD)/$(1) \
 		--inputs $(TOP_BUILD)/$(2)/sqrd_top.odb flow/top/$(1).tcl $(call TOP_SETTINGS,$(TOP_STAGES_$(1))) $(TOP_STAGE_INPUTS) $(3) \
 		--outputs sqrd_top.odb sqrd_top.png reports/check.txt $(4) $(TOOL_VERSIONS) --timeout 14400 \
-		-- bash -c '$(TOP_ENV) $(if $(filter route eco eco_hold eco_clock,$(1)),THREADS=$(ROUTE_THREADS)) $(OPENROAD) flow/top/$(1).tcl && $(5) \
+		-- bash -c '$(TOP_ENV) $(if $(filter route eco eco_clock,$(1)),THREADS=$(ROUTE_THREADS)) $(OPENROAD) flow/top/$(1).tcl && $(5) \
 			$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/$(1)/sqrd_top.def $(TOP_BUILD)/$(1)/sqrd_top.png $(TOP_LEFS) && \
 			$(PYTHON) flow/top/check_stage.py $(1) $(TOP_BUILD)/$(1)/reports > $(TOP_BUILD)/$(1)/reports/check.txt; \
 			status=$$?; cat $(TOP_BUILD)/$(1)/reports/check.txt; exit $$status'
@@ -96,13 +95,9 @@ TOP_ECO_INPUTS = flow/lib/eco.tcl flow/lib/eco_hold.tcl flow/top/extract.tcl flo
 top-eco: top-route
 	$(call top_stage,eco,route,$(TOP_ECO_INPUTS),sqrd_top.def)
 
-# Repair again on the first ECO's extracted wires what its own route left
-top-eco-hold: top-eco
-	$(call top_stage,eco_hold,eco,flow/top/eco.tcl $(TOP_ECO_INPUTS),sqrd_top.def)
-
-# Split the clock leaves over the slew limit and patch the hold left, on the second ECO's extracted wires
-top-eco-clock: top-eco-hold
-	$(call top_stage,eco_clock,eco_hold,flow/top/eco.tcl $(TOP_ECO_INPUTS),sqrd_top.def)
+# Split the clock leaves over the slew limit and patch the hold left, on the first ECO's extracted wires
+top-eco-clock: top-eco
+	$(call top_stage,eco_clock,eco,flow/top/eco.tcl $(TOP_ECO_INPUTS),sqrd_top.def)
 
 # Stream the GDS, the SRAM left empty since fakeram ships no layout, and the tile too until its GDS exists
 TOP_STREAM = $(PYTHON_EXE) flow/top/stream.py --def $(TOP_BUILD)/final/sqrd_top.def --top sqrd_top \

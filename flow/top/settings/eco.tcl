@@ -44,7 +44,7 @@ set eco_cell_padding 1
 set eco_split_stages {eco_clock}
 
 # Patch the hold that repair leaves in every round, since repair_timing -hold stopped on the same chest_valid endpoints in each
-set eco_patch_stages {eco eco_hold eco_clock}
+set eco_patch_stages {eco eco_clock}
 
 # Split a clock net whose sinks exceed this slew at SS, about 48 ps at TT, since slew on these wire-bound leaves reads 1.15 times its TT value at SS
 set eco_split_slew 55
