@@ -10,6 +10,7 @@ STAGES = {
     "cts": {"slack": ["", "_before_repair"], "clocks": True, "overflow": False, "router": False},
     "route": {"slack": ["_global"], "clocks": False, "overflow": True, "router": True},
     "eco": {"slack": ["", "_before_eco"], "clocks": False, "overflow": False, "router": False},
+    "eco_hold": {"slack": ["", "_before_eco"], "clocks": False, "overflow": False, "router": False},
     "eco_clock": {"slack": ["", "_before_eco"], "clocks": False, "overflow": False, "router": False},
     "final": {"slack": [""], "clocks": True, "overflow": False, "router": False},
 }
