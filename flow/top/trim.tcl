@@ -191,6 +191,19 @@ proc top_route_changed {nets drc_report} {
         }
         puts "Trim: $unrouted nets unrouted at pins without access before"
     }
+
+    # Unroute every signal net when the settings ask, so that the router takes each from its guide as the route stage's router does
+    if {$::eco_route_all && ($destroyed || $unrouted || [llength $::trim_new_cells])} {
+        set all 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr all
+            }
+        }
+        incr unrouted $all
+        puts "Trim: every signal net unrouted, $all wires destroyed"
+    }
     global_route -end_incremental
 
     # Keep the routes of a stage that changed nothing, since the router's first passes alone take some 18 minutes over the whole die

@@ -34,8 +34,11 @@ set eco_hold_buffer_percent 5
 # Unroute the nets of these pins in each stage before its route, since the router stopped on them without an access point (DRT-1231) on nets the stage had not touched
 # The router stops so at fixed thread counts on the same pins, so each entry holds for the inputs that showed it.
 set eco_unroute_pins {
-    eco {{column\[2\].u_result_stage.data_out\[119\]$_DFF_P_/SI} {u_store_writer.entry\[7\].data\[100\]$_DFF_P_/D} {column\[2\].u_result_stage.data_out\[110\]$_DFF_P_/SE}}
+    eco {{column\[2\].u_result_stage.data_out\[119\]$_DFF_P_/SI} {u_store_writer.entry\[7\].data\[100\]$_DFF_P_/D} {column\[2\].u_result_stage.data_out\[110\]$_DFF_P_/SE} {det_rd_data\[588\]$_DFF_P_/SI}}
 }
+
+# Route every signal net again from its guide in each round, since the router stopped on DRT-1231 at pins of untouched nets in each of three first rounds on top-route-7's database, one pin a run, where no route from the guides alone has stopped so
+set eco_route_all 1
 
 # Pad each new cell by this many sites at each side while it is legalized
 set eco_cell_padding 1
