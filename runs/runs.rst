@@ -617,6 +617,40 @@ the top's leave out fill.
      - 
      - 
 
+   * - top-cts-7
+     - 6d92ec4
+     - top at 14 tiles, R23
+     - placement and clock tree, judged at global route
+     - +0.7, -119.0 at global route
+     - 0.0
+     - -102.3, inputs
+     - 0
+     - 
+     - 
+     - 
+   * - top-route-7
+     - 6d92ec4
+     - top at 14 tiles, R23
+     - detailed route
+     - -47.2, -192.4 extracted
+     - -0.05
+     - -23.1 at FF
+     - 0
+     - 0
+     - 
+     - 
+   * - top-eco-3
+     - 1c0b841
+     - top at 14 tiles, R23
+     - first routed ECO of top-route-7, extracted
+     - +5.2
+     - 0.0
+     - +1.5 at FF
+     - 
+     - 0 after seven passes, every net
+     - 
+     - 
+
 The records give the cause and the fix of each.
 
 .. toctree::
@@ -674,3 +708,6 @@ The records give the cause and the fix of each.
    records/top-eco-hold-2
    records/top-eco-clock-2
    records/top-signoff-5
+   records/top-cts-7
+   records/top-route-7
+   records/top-eco-3
