@@ -5,6 +5,7 @@ module sqrd_dispatcher #(
 ) (
     input                  clock,
     input                  reset_n,
+    input                  early_reset_n,
     input                  scan_en,
 
     input                  carrier_start,
@@ -64,7 +65,9 @@ always @(posedge clock) begin
     end
     else begin
         armed <= armed_next;
-        ready <= armed_next && count_next != 2'd2;
+
+        // Drop ready on the synchronizer's output, one edge ahead of reset_n, so that no row is taken at the edge that resets the dispatcher
+        ready <= armed_next && count_next != 2'd2 && early_reset_n;
         count <= count_next;
         if (push)
             write_pointer <= !write_pointer;

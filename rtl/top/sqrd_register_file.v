@@ -102,6 +102,10 @@ end
 // Include a start written in the data phase that this read overlaps
 wire start_pending = start_write || start_request || start_busy || status_wait != 2'd0;
 
+// Show the core in reset from the first edge that drops a start.
+// The start drop takes core_rst_n through the fabric synchronizer, and core_in_reset comes later through the core's reset pipeline.
+wire core_reset_shown = core_in_reset || !core_reset_n;
+
 // Forward a TONE_COUNT write to a read that follows it directly
 wire [11:0] tone_count_current = tone_count_write ? hwdata[11:0] : tone_count;
 
@@ -109,7 +113,7 @@ wire [11:0] tone_count_current = tone_count_write ? hwdata[11:0] : tone_count;
 always @(*) begin
     case (haddr)
         TONE_COUNT:  read_value = {20'd0, tone_count_current};
-        STATUS:      read_value = {27'd0, core_in_reset, bank_full, carrier_busy, start_pending};
+        STATUS:      read_value = {27'd0, core_reset_shown, bank_full, carrier_busy, start_pending};
         BANK_FILL:   read_value = {8'd0, bank1_count, 8'd0, bank0_count};
         TONES_DONE:  read_value = {19'd0, tones_done};
         SAT_COUNT:   read_value = {16'd0, saturated_count};

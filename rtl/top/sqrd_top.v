@@ -178,6 +178,7 @@ sqrd_dispatcher #(
 ) u_dispatcher (
     .clock           (core_clk),
     .reset_n         (dispatcher_reset_n),
+    .early_reset_n   (synced_reset_n),
     .scan_en         (scan_en),
     .carrier_start   (carrier_start_west),
     .carrier_last    (carrier_last_west),
