@@ -650,6 +650,17 @@ the top's leave out fill.
      - 0 after seven passes, every net
      - 
      - 
+   * - top-four-state-3
+     - after a61ebfe
+     - top at 14 tiles
+     - four-state resets, the AHB reset after the core leaves reset, RTL and synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -711,3 +722,4 @@ The records give the cause and the fix of each.
    records/top-cts-7
    records/top-route-7
    records/top-eco-3
+   records/top-four-state-3

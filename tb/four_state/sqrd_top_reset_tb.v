@@ -7,12 +7,17 @@ module sqrd_top_reset_tb;
 localparam CORE_RESET_CYCLES = 16;
 localparam FABRIC_RESET_CYCLES = 2;
 localparam SETTLE_CYCLES = 8;
+localparam CORE_RELEASE_LIMIT = 64;
+// Hold off the AHB reset for 16 fabric_clk cycles, over twice the 7 that an unknown start takes through the reset flag's synchronizer, the start handshake and the spine to chest_ready.
+localparam WINDOW_FABRIC_CYCLES = 16;
 localparam CHECK_CYCLES = 400;
 
 reg          core_clk;
 reg          fabric_clk;
 reg          core_rst_n;
 reg          ahb_hresetn;
+reg          chest_valid;
+reg  [127:0] chest_data;
 wire         chest_ready;
 wire [639:0] det_rd_data;
 wire [1:0]   det_bank_full;
@@ -26,15 +31,19 @@ integer      fabric_reset_cycles;
 integer      cycle;
 integer      core_unknowns;
 integer      fabric_unknowns;
+integer      release_edges;
+integer      window_rows;
+integer      window_busy;
 reg          checking;
+reg          window;
 
 sqrd_top dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
-    .chest_valid(1'b0),
+    .chest_valid(chest_valid),
     .chest_ready(chest_ready),
-    .chest_data(128'd0),
-    .chest_sigma_inv(16'd0),
+    .chest_data(chest_data),
+    .chest_sigma_inv(16'h0100),
     .det_rd_en(1'b0),
     .det_rd_addr(8'd0),
     .det_rd_data(det_rd_data),
@@ -98,6 +107,19 @@ always @(negedge core_clk) begin
     end
 end
 
+// Offer a new row each cycle before the AHB reset, and expect the idle core to refuse it
+always @(negedge core_clk) begin
+    if (window) begin
+        if (chest_ready !== 1'b0) begin
+            window_busy = window_busy + 1;
+            if (window_busy <= 10)
+                $display("four_state: %0t ps: chest_ready %b before the AHB reset", $time, chest_ready);
+        end
+        window_rows = window_rows + 1;
+        chest_data = {4{16'h4000 + window_rows[15:0], 16'h0000}};
+    end
+end
+
 // Check the AHB-Lite side's control outputs
 always @(negedge fabric_clk) begin
     if (checking && ^{ahb_hreadyout, ahb_hresp} === 1'bx) begin
@@ -110,9 +132,14 @@ end
 initial begin
     core_unknowns = 0;
     fabric_unknowns = 0;
+    window_rows = 0;
+    window_busy = 0;
     checking = 1'b0;
+    window = 1'b0;
     core_rst_n = 1'b1;
     ahb_hresetn = 1'b1;
+    chest_valid = 1'b0;
+    chest_data = 128'd0;
     if (!$value$plusargs("reset=%s", scenario))
         scenario = "both";
     if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles))
@@ -136,7 +163,31 @@ initial begin
     end
     else if (scenario == "ahb") begin
         core_reset;
-        repeat (SETTLE_CYCLES) @(posedge core_clk);
+
+        // Offer rows from the end of core_rst_n, while the AHB-Lite side is still unknown
+        chest_valid = 1'b1;
+        window = 1'b1;
+
+        // Wait for the core's reset pipeline to release the store region
+        release_edges = 0;
+        while (dut.core_in_reset !== 1'b0 && release_edges < CORE_RELEASE_LIMIT) begin
+            @(negedge core_clk);
+            release_edges = release_edges + 1;
+        end
+        if (dut.core_in_reset !== 1'b0) begin
+            $display("FOUR_STATE FAIL sqrd_top ahb: core_in_reset still %b %0d core_clk cycles after core_rst_n rose",
+                     dut.core_in_reset, CORE_RELEASE_LIMIT);
+            $finish;
+        end
+        $display("four_state: core out of reset %0d core_clk edges after core_rst_n rose, rows offered for %0d fabric_clk cycles more",
+                 release_edges, WINDOW_FABRIC_CYCLES);
+        repeat (WINDOW_FABRIC_CYCLES) @(posedge fabric_clk);
+
+        // Close the window and reset the AHB-Lite side
+        window = 1'b0;
+        chest_valid = 1'b0;
+        $display("four_state: %0d rows offered before the AHB reset, chest_ready high or unknown in %0d cycles",
+                 window_rows, window_busy);
         fabric_reset;
     end
     else begin
@@ -151,8 +202,11 @@ initial begin
         if (cycle % 100 == 0)
             $display("four_state: %0d core_clk cycles checked, %0d and %0d unknown", cycle, core_unknowns, fabric_unknowns);
     end
-    if (core_unknowns == 0 && fabric_unknowns == 0)
+    if (core_unknowns == 0 && fabric_unknowns == 0 && window_busy == 0)
         $display("FOUR_STATE PASS sqrd_top %0s", scenario);
+    else if (window_busy != 0)
+        $display("FOUR_STATE FAIL sqrd_top %0s: %0d core_clk samples of chest_ready high or unknown before the AHB reset, %0d core_clk and %0d fabric_clk samples with an unknown control output after it",
+                 scenario, window_busy, core_unknowns, fabric_unknowns);
     else
         $display("FOUR_STATE FAIL sqrd_top %0s: %0d core_clk and %0d fabric_clk samples with an unknown control output",
                  scenario, core_unknowns, fabric_unknowns);
