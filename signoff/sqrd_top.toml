@@ -88,8 +88,9 @@ what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the register file inserts no wait state and answers every transfer OKAY"
 
+# Leave test_mode free, since the flow inserts nothing on the core reset synchronizers' bypass that it selects
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after placement"
+reason = "scan flops are swapped in and stitched after placement, and scan_en selects their scan inputs"
