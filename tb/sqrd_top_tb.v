@@ -23,6 +23,10 @@ module sqrd_top_tb;
   localparam ENTRY_EDGES = 3;
   localparam FIRST_ACCESS_EDGE = 12;
   localparam EXIT_READS_TO = FIRST_ACCESS_EDGE + 2;
+
+  // Take no row from the edge that resets the dispatcher, the fourth of a core reset
+  localparam READY_LOW_EDGE = 4;
+
   localparam STATUS_AGE = 45;
   localparam STATUS_LIMIT = 200;
   localparam FULL_LIMIT = 3000;
@@ -32,6 +36,13 @@ module sqrd_top_tb;
 
   // Outlast the 40 fabric_clk cycles by which a status copy may lag
   localparam START_QUIET = 120;
+
+  // Let core_rst_n fall shortly before a fabric_clk edge, and end the data
+  // phase of a start that the reset drops at each of these edges after it
+  localparam real DROP_LEAD_NS = 0.2;
+  localparam DROP_FIRST_EDGE = 3;
+  localparam DROP_LAST_EDGE = 5;
+  localparam DROP_TONES = 60;
 
   // Sweep the AHB reset over a start transfer, and keep every start written
   // at least this many fabric_clk cycles before the reset
@@ -156,6 +167,7 @@ module sqrd_top_tb;
   real fabric_phase_ns;
   integer fabric_drift_ps;
   integer stall_percent;
+  integer stall_kept;
   integer detect_delay_max;
   integer detect_gap_percent;
   integer release_delay_max;
@@ -305,6 +317,21 @@ module sqrd_top_tb;
   reg core_reset_go;
   real core_reset_delay_ns;
   real core_reset_end_ns;
+  real core_fall_ns;
+
+  // Rows offered and taken at the edges of each core reset
+  reg ready_watch;
+  integer ready_low_from;
+  integer ready_last_edge;
+  integer entry_rows;
+  integer offered_edges;
+  integer late_ready;
+  integer ready_checks;
+  integer offered_resets;
+
+  // STATUS reads behind a start that a core reset drops
+  reg [7:0] status_trace [0:STATUS_LIMIT-1];
+  integer drop_trials;
 
   // Main sequence
   reg [31:0] read_value;
@@ -448,6 +475,7 @@ module sqrd_top_tb;
     fabric_phase_ns = 0.337;
     fabric_drift_ps = 0;
     stall_percent = 0;
+    stall_kept = 0;
     detect_delay_max = 0;
     detect_gap_percent = 0;
     release_delay_max = 0;
@@ -647,6 +675,16 @@ module sqrd_top_tb;
     core_reset_go = 1'b0;
     core_reset_delay_ns = 0.0;
     core_reset_end_ns = 0.0;
+    core_fall_ns = 0.0;
+    ready_watch = 1'b0;
+    ready_low_from = READY_LOW_EDGE;
+    ready_last_edge = 0;
+    entry_rows = 0;
+    offered_edges = 0;
+    late_ready = 0;
+    ready_checks = 0;
+    offered_resets = 0;
+    drop_trials = 0;
   end
 
   // Drive core resets on request, asynchronously to both clocks
@@ -655,6 +693,7 @@ module sqrd_top_tb;
     forever begin
       wait (core_reset_go == 1'b1);
       #(core_reset_delay_ns);
+      core_fall_ns = $realtime;
       core_rst_n = 1'b0;
       core_resets = core_resets + 1;
       #(CORE_RESET_CYCLES * core_period_ns);
@@ -791,6 +830,42 @@ module sqrd_top_tb;
       release_edges = 0;
       reset_edges = reset_edges + 1;
       store_live = entry_live && reset_edges <= ENTRY_EDGES;
+    end
+
+    // Check that chest_ready is low from the edge that resets the dispatcher.
+    // A fall in the time step of edge 1 may reach the synchronizer an edge
+    // later, so the check then starts an edge later too.
+    if (running && !core_rst_n && core_resets > 0) begin
+      if (reset_edges == 1) begin
+        ready_watch = 1'b1;
+        ready_low_from = $realtime - core_fall_ns < 0.001 ? READY_LOW_EDGE + 1 : READY_LOW_EDGE;
+        entry_rows = 0;
+        offered_edges = 0;
+        late_ready = 0;
+      end
+      ready_last_edge = reset_edges;
+      if (chest_valid)
+        offered_edges = offered_edges + 1;
+      if (reset_edges < ready_low_from) begin
+        if (chest_valid && chest_ready)
+          entry_rows = entry_rows + 1;
+      end else if (chest_ready) begin
+        late_ready = late_ready + 1;
+        if (chest_valid)
+          $display("ERROR core cycle %0d: row taken at rising edge %0d of a core reset, expected chest_ready low from edge %0d", core_cycle, reset_edges, ready_low_from);
+        else
+          $display("ERROR core cycle %0d: chest_ready high at rising edge %0d of a core reset, expected low from edge %0d", core_cycle, reset_edges, ready_low_from);
+        report_error;
+      end
+    end
+
+    // Report each core reset at the first edge after it
+    if (core_rst_n && ready_watch) begin
+      ready_watch = 1'b0;
+      ready_checks = ready_checks + 1;
+      if (entry_rows > 0 && offered_edges == ready_last_edge)
+        offered_resets = offered_resets + 1;
+      $display("core cycle %0d: core reset of %0d edges, rows offered at %0d, %0d taken before edge %0d, chest_ready high at %0d edges from it", core_cycle, ready_last_edge, offered_edges, entry_rows, ready_low_from, late_ready);
     end
   end
 
@@ -1967,6 +2042,107 @@ module sqrd_top_tb;
     end
   endtask
 
+  // Write a start that a core reset drops, and read STATUS in every cycle behind it.
+  // core_rst_n falls shortly before fabric_clk edge F1, and the start's data
+  // phase ends at edge F(write_edge), where the first read takes its address
+  // phase. STATUS.busy can't show a dropped start, so until a read shows the
+  // core in reset with the start gone, no read may show the start gone
+  // without the core in reset.
+  task start_dropped_watch;
+    input integer write_edge;
+    input integer busy;
+    integer reads;
+    integer misses;
+    integer first_miss;
+    integer pending_reads;
+    integer trace;
+    reg shown;
+    begin
+      @(negedge fabric_clk);
+      core_reset_after(1.25 - DROP_LEAD_NS);
+
+      // Take the start's address phase at the edge before its data phase ends
+      fabric_wait(write_edge - 2);
+      ahb_hsel = 1'b1;
+      ahb_haddr = CONTROL;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'b010;
+      @(negedge fabric_clk);
+      ahb_haddr = STATUS;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = 32'd1;
+
+      // Read until STATUS shows the core out of reset after core_rst_n rises
+      reads = 0;
+      misses = 0;
+      first_miss = -1;
+      pending_reads = 0;
+      shown = 1'b0;
+      read_value = 32'd0;
+      while (!($realtime > core_reset_end_ns && !read_value[4]) && reads < STATUS_LIMIT) begin
+        @(negedge fabric_clk);
+        ahb_hwdata = $urandom;
+        read_value = ahb_hrdata;
+        status_trace[reads] = read_value[7:0];
+        if (!shown && !read_value[0] && !read_value[4]) begin
+          misses = misses + 1;
+          if (first_miss < 0)
+            first_miss = reads;
+        end
+        if (!read_value[0] && read_value[4])
+          shown = 1'b1;
+        if (reads > 0 && read_value[0])
+          pending_reads = pending_reads + 1;
+        reads = reads + 1;
+      end
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_haddr = $urandom;
+      @(negedge fabric_clk);
+
+      $write("fabric cycle %0d: start dropped at F%0d, %0s, STATUS from F%0d:", fabric_cycle, write_edge, busy ? "carrier running" : "core idle", write_edge);
+      for (trace = 0; trace < reads; trace = trace + 1)
+        $write(" %02h", status_trace[trace]);
+      $write("\n");
+      if (misses > 0) begin
+        $display("ERROR fabric cycle %0d: %0d STATUS reads from F%0d on show the dropped start gone with bit 4 low, expected the core shown in reset", fabric_cycle, misses, write_edge + first_miss);
+        report_error;
+      end
+      if (!shown) begin
+        $display("ERROR fabric cycle %0d: no STATUS read shows the core in reset with the dropped start gone", fabric_cycle);
+        report_error;
+      end
+      if (pending_reads > 0) begin
+        $display("ERROR fabric cycle %0d: %0d STATUS reads after the start's data phase show it pending, expected it cleared at once", fabric_cycle, pending_reads);
+        report_error;
+      end
+      quiet_check(100);
+      drop_trials = drop_trials + 1;
+    end
+  endtask
+
+  // Drop starts with the core idle and with a carrier running.
+  // Each carrier is watched until STATUS.start falls, so that the dropped
+  // start is the only one pending.
+  task run_dropped_starts;
+    integer busy;
+    integer write_edge;
+    begin
+      for (busy = 0; busy < 2; busy = busy + 1) begin
+        for (write_edge = DROP_FIRST_EDGE; write_edge <= DROP_LAST_EDGE; write_edge = write_edge + 1) begin
+          if (busy) begin
+            ahb_write(TONE_COUNT, DROP_TONES);
+            start_watched(DROP_TONES);
+          end
+          start_dropped_watch(write_edge, busy);
+        end
+      end
+      idle_check;
+      counters_check(0);
+    end
+  endtask
+
   // Reset the core, the fabric side and both in mid-traffic
   task run_resets;
     begin
@@ -1974,15 +2150,19 @@ module sqrd_top_tb;
       start_carrier(30);
 
       // Reset the core at each row beat.
-      // The third reset must drop a start written while core_rst_n is low. The
+      // The first reset meets a row offered in every cycle while chest_ready is
+      // high. The third must drop a start written while core_rst_n is low. The
       // last start, written after core_rst_n rises, waits for the reset's end,
       // and a count written after it must still reach the core with it.
+      stall_kept = stall_percent;
+      stall_percent = 0;
       for (index = 0; index < 4; index = index + 1) begin
         row_wait(carrier_count - 1, 8 + 3 * index, index - 1);
         $display("core cycle %0d: core reset at row %0d of tone %0d, detector in state %0d", core_cycle, source_row, source_tone, detect_state);
         core_reset_after(0.1);
         if (index % 2 == 0) begin
           core_reset_watch(index == 2 ? 4 : 0, 30, 1);
+          stall_percent = stall_kept;
           idle_check;
           counters_check(0);
           quiet_check(100);
@@ -2050,6 +2230,11 @@ module sqrd_top_tb;
       idle_check;
       start_across_reset(9, 6, 0.3);
       start_across_reset(11, 5, -1.0);
+      run_dropped_starts;
+      if (offered_resets == 0) begin
+        $display("ERROR: no core reset began with rows taken and a row offered at every edge, so chest_ready was not checked against a transfer from edge %0d", READY_LOW_EDGE);
+        report_error;
+      end
       if (held_checks == 0) begin
         $display("ERROR: no core reset met a full bank, so the reset synchronizer's delay was not checked");
         report_error;
@@ -2169,6 +2354,7 @@ module sqrd_top_tb;
 
     $display("%0d carriers, %0d fills and %0d words checked, %0d core resets, %0d fabric resets, %0.2f us simulated", carrier_count, fills_checked, words_checked, core_resets, fabric_resets, $realtime / 1000.0);
     $display("%0d starts watched in STATUS, %0d core resets met a full bank, det_rd_data held in %0d cycles", start_watches, held_checks, hold_checks);
+    $display("%0d core resets checked for chest_ready, %0d of them with rows taken and offered at every edge, %0d dropped starts watched in STATUS", ready_checks, offered_resets, drop_trials);
     if (measure)
       $display("FIGURE cycles_per_tone %0.2f", cycles_per_tone);
     if (errors == 0) begin
