@@ -7,9 +7,11 @@ budgets. Each finding below was shown with a failing case and changed the
 plan. A second review of the plan added findings R15 to R18. A review of
 the frozen design added R19 and R20, which changed the frozen RTL, and R21
 and R22, which changed the interface description. The four-state reset
-check of the design at 14 tiles added R23, which changed the frozen RTL. The last column names
-the test or run that shows the fix holds, and its state at the commit that
-carries this table.
+check of the design at 14 tiles added R23, and the core reset's first
+edges, read against the interface description, added R24 and R25. Each of
+the three changed the frozen RTL. The last column names the test or run
+that shows the fix holds, and its state at the commit that carries this
+table.
 
 Findings
 --------
@@ -173,8 +175,8 @@ Findings
      - ``NUM_TILES`` is 14, in two rows of seven tiles with no empty slot,
        as a change to the RTL frozen at 7e25ccb. The top's limit is 34.28
        cycles a tone.
-     - Top bench, workload run, 31.64 cycles a tone, passes; layout at 14
-       tiles not run yet
+     - Top bench, workload run, 31.64 cycles a tone, passes; laid out and
+       signed off at 14 tiles before R23 (top-signoff-4)
    * - R20
      - A column's reset register drives the column's spine stages and both
        its tiles. At 15 tiles that net missed setup at SS into tile[1]
@@ -226,4 +228,34 @@ Findings
      - Four-state reset check on the RTL and the synthesized netlists,
        passes; top bench, resets run, with a start written while
        ``core_rst_n`` is low, one written after it rises, and one on its
-       way to the core when the reset begins, passes; layout not run yet
+       way to the core when the reset begins, passes; laid out, not yet
+       signed off
+   * - R24
+     - A carrier armed, rows offered in every cycle, and a core reset.
+       ``chest_ready`` came straight from the dispatcher's ready register,
+       which the dispatcher's reset clears only at edge 4 of the reset, so
+       a row offered at edge 4 was taken while the dispatcher reset and was
+       lost with no sign.
+     - serious
+     - The ready register also takes the core reset synchronizer's output,
+       which falls one edge before the dispatcher's reset, so
+       ``chest_ready`` is low from edge 4 and stays a register output.
+       The ``det_`` inputs already take no transfer that the store
+       region's reset would lose.
+     - Top bench, resets run, every core reset checked for a row taken
+       from edge 4, passes, and fails on the RTL before the fix; layout
+       not run yet
+   * - R25
+     - A start written just after ``core_rst_n`` falls. The register file
+       drops it through its own synchronizer of ``core_rst_n``, but
+       ``STATUS`` bit 4 came through the core's reset pipeline and a
+       second synchronizer, several edges later, so the read after the drop
+       showed the start gone and the core not in reset. A driver that
+       confirms its start with one read took it as taken or as finished.
+     - serious
+     - ``STATUS`` bit 4 also shows the register file's synchronized
+       ``core_rst_n``, so it rises at the edge from which starts are
+       dropped.
+     - Top bench, resets run, starts dropped at three edges after the
+       fall, with the core idle and with a carrier running, passes, and
+       fails on the RTL before the fix; layout not run yet

@@ -113,9 +113,12 @@ Starting a carrier
 
 You write the tone count to ``TONE_COUNT`` and then 1 to ``CONTROL.start``.
 The start is taken if the previous carrier is complete. It arms one carrier
-of N tones, and ``chest_ready`` rises within a few ``core_clk`` cycles. A
-start written while a carrier is busy is ignored and counted in
-``ERROR_COUNT``.
+of N tones, and ``chest_ready`` rises within 12 ``core_clk`` cycles of the
+end of the start's data phase. A start written while a carrier is busy is
+ignored and counted in ``ERROR_COUNT``. A start carries the ``TONE_COUNT``
+value present when it goes to the core, which is the value at its write,
+or, for a start that waits for a core reset, the value when the reset ends.
+Write ``TONE_COUNT`` before the start.
 
 Channel estimates
 ~~~~~~~~~~~~~~~~~
@@ -127,7 +130,8 @@ each tone. ``chest_ready`` is low while no carrier is armed, after the last
 row of the carrier, and when the tile that takes the next tone has no
 room. In that case the skid buffer may still take up to two rows of the
 tone before ``chest_ready`` falls. Tone n is computed by tile n mod
-``NUM_TILES``, which is 14.
+``NUM_TILES``, which is 14. How many tones the block takes before
+``chest_ready`` falls while both banks are held is free.
 
 Results
 ~~~~~~~
@@ -178,40 +182,60 @@ returns zero, and a write to it is ignored.
    * - 0x008
      - ``STATUS``
      - read
-     -
-     - bit 0 start pending, bit 1 carrier busy, bits 3:2 bank full, bit 4
-       core in reset
+     - bit 0 is 0, and bits 1 to 3 are undefined until the first status
+       copy
+     - bit 0 start pending, bit 1 carrier busy, bit 2 bank 0 full, bit 3
+       bank 1 full, bit 4 core in reset
    * - 0x00C
      - ``BANK_FILL``
      - read
-     -
+     - undefined until the first status copy
      - bits 7:0 write count of bank 0, bits 23:16 of bank 1
    * - 0x010
      - ``TONES_DONE``
      - read
-     -
+     - undefined until the first status copy
      - bits 12:0, tones written in the current or last carrier
    * - 0x014
      - ``SAT_COUNT``
      - read
-     -
+     - undefined until the first status copy
      - bits 15:0, results with any saturated part, held at 65535
    * - 0x018
      - ``ERROR_COUNT``
      - read
-     -
+     - undefined until the first status copy
      - bits 15:0 tones whose ``sigma_inv`` was raised, bits 31:16 starts
        ignored, each held at 65535
 
+Bits without a field read as zero, and writes to them are ignored.
+``TONE_COUNT`` keeps bits 11:0 of a write.
+
 ``STATUS`` bits 1 to 3, ``BANK_FILL``, ``TONES_DONE``, ``SAT_COUNT`` and
 ``ERROR_COUNT`` come from the core through a handshake that repeats without
-end, so a read returns a copy that is at most 40 ``fabric_clk`` cycles old.
-The counts in the core return to zero at a core reset, and
-``TONES_DONE`` also at each start that is taken. ``STATUS.start`` stays
-high until a status copy taken after the start was acknowledged has
-arrived, so once it falls, ``STATUS.busy`` shows the start. A write of zero to
+end, so outside resets a read returns a copy that is at most 40
+``fabric_clk`` cycles old. During a reset of either side, and until the
+first copy after it, a read returns the last copy taken before the reset.
+That first copy arrives at most 10 ``fabric_clk`` cycles after the reset
+ends, or after both resets end where they overlap, and the same bound gives
+the first defined copy after power-up. The counts in the core return to
+zero at a core reset, and ``TONES_DONE`` also at each start that is taken.
+``SAT_COUNT`` and ``ERROR_COUNT`` count a tone when its result is written,
+as ``TONES_DONE`` does.
+
+``STATUS.start`` stays high until a status copy taken after the start was
+acknowledged has arrived. Outside resets it falls within 25 ``fabric_clk``
+cycles of the start's write, and once it falls, ``STATUS.busy`` shows a
+taken start and ``ERROR_COUNT`` an ignored one. A write of zero to
 ``TONE_COUNT`` is stored, and a start with a count of zero is ignored and
 counted.
+
+``STATUS`` bit 4 shows the core in reset as the register file sees it. It
+is high from the second ``fabric_clk`` edge that samples ``core_rst_n`` low,
+so a read that no longer shows a start that the reset dropped shows bit 4
+high. It is low again from the sixth or seventh ``fabric_clk`` edge after
+``core_rst_n`` rises, once the store region has left reset. An edge in a synchronizer's setup window may move
+either by one edge.
 
 Where requests meet
 -------------------
@@ -271,10 +295,13 @@ resource, and the run of the top bench (``+test=`` name) that shows it.
      - stored, and used by the next start
      - ``carriers``
    * - ``TONE_COUNT`` written while a start waits for a core reset to end
-     - The start carries the count written last.
+     - The start carries the value present when the reset ends, as
+       Starting a carrier gives.
      - ``resets``
-   * - two starts before the first is acknowledged
-     - the second is ignored, without a count
+   * - start written while ``STATUS.start`` is high
+     - A start written while ``STATUS.start`` is high is ignored without a
+       count, or handled as a new start, so wait for ``STATUS.start`` to
+       fall.
      - ``carriers``
    * - results of two tiles ready at once
      - sent in tone order, one at a time
@@ -301,7 +328,7 @@ rises may therefore be dropped or kept. One that ends at one of the first
 2 edges after ``core_rst_n`` falls may still reach the start handshake
 before the core reset drops it, and ``STATUS.start`` then stays high until
 the core's status copies resume after the reset. Otherwise a dropped start
-clears ``STATUS.start`` at once.
+clears ``STATUS.start`` from the next read on.
 
 The channel estimator must drop a carrier that a core reset interrupts and
 present row 0 of tone 0 before you write the next start. The ``chest_``
@@ -313,29 +340,39 @@ because ``core_rst_n`` passes a two-flop synchronizer and then a pipeline
 that releases the dispatcher, the seven tile columns and the store region
 one edge apart. The table counts the rising edges of ``core_clk`` from the
 first that samples ``core_rst_n`` low, and again from the first that
-samples it high, in functional mode. An edge of the synchronizer's setup
-window may sample either level, so a count may start one edge later.
+samples it high, in functional mode. An input's entry is for the edge that
+samples it, and an output's entry is its value just after that edge. An
+edge of the synchronizer's setup window may sample either level, so a count
+may start one edge later. The table is for 14 tiles. Each tile column more
+or fewer moves edges 11 and 12 after the reset by one.
 
 .. list-table::
    :header-rows: 1
 
    * - edges
+     - ``chest_ready``
      - ``det_rd_en``
      - ``det_bank_release``
      - ``det_bank_full``
    * - 1 of the reset
+     - as before the reset, and rows taken are lost with the carrier
      - taken, and the word returns as usual
      - taken for a full bank
-     - held, unless released
+     - as before the reset, so it rises for a fill whose last write lands
+       there, and a release clears it
    * - 2 and 3 of the reset
+     - as before the reset, and rows taken are lost with the carrier
      - dropped
      - taken for a full bank
-     - held, unless released
+     - as before the reset, so it rises for a fill whose last write lands
+       there, and a release clears it
    * - 4 of the reset to 11 after it
+     - low
      - dropped
      - ignored
      - low
    * - 12 after the reset, and later
+     - low until a start is taken
      - taken
      - taken for a full bank
      - low until a fill of the next carrier completes
@@ -358,15 +395,21 @@ At power-up you may release the two resets in either order. Until its first
 reset the register file holds no defined value, but it sends no start while
 ``core_rst_n`` is low and none afterwards until you write one, so a core
 reset leaves the core idle even where the AHB-Lite side has not yet been
-reset. The four-state reset check shows this in its third case, a core
-reset and then an AHB reset from an unknown state. A later AHB reset alone
+reset. The four-state reset check shows this in its third case, from a
+state where every register is unknown, where the AHB reset begins 16
+``fabric_clk`` cycles after the core leaves reset and the core refuses every
+row offered before it. A later AHB reset alone
 does not stop a carrier that has begun.
 
 The resets run of the top bench (``+test=resets``) checks these edges for
 a core reset alone, an AHB reset alone and both together, each at its
 minimum length. Each of the three meets a full bank with the next carrier
 backed up behind it and reads in flight, and reads come in every cycle from
-the start of a core reset to edge 14 after it.
+the start of a core reset to edge 14 after it. It checks in every core reset that
+no row is taken from edge 4, and it drops starts whose data phase ends at
+the third, fourth and fifth ``fabric_clk`` edge after ``core_rst_n`` falls,
+with the core idle and with a carrier running, reading ``STATUS`` in every
+cycle behind each.
 
 Test
 ----

@@ -593,7 +593,8 @@ access after it ends is taken. The pipeline enters reset everywhere one
 edge after the synchronizer. It releases the dispatcher one edge after the
 synchronizer, then the seven tile columns west to east one edge apart, then
 the store region, which acts again from the twelfth rising edge of
-``core_clk`` after ``core_rst_n`` rises. Each tile takes its reset from a
+``core_clk`` after ``core_rst_n`` rises at 14 tiles. Each tile column more
+or fewer moves that edge by one. Each tile takes its reset from a
 register of its own, a copy of its column's register with the same input,
 placed at the tile. The copies enter and leave reset with their column, and
 carry ``keep`` so that synthesis does not merge them. The interface
