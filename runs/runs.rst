@@ -650,6 +650,17 @@ the top's leave out fill.
      - 0 after seven passes, every net
      - 
      - 
+   * - tile-signoff-3
+     - a61ebfe, built again
+     - tile
+     - sign-off
+     - +10.2
+     - 0
+     - +3.8
+     - 
+     - 0
+     - 57,098
+     - 65.2%
    * - top-four-state-3
      - after a61ebfe
      - top at 14 tiles
@@ -723,3 +734,4 @@ The records give the cause and the fix of each.
    records/top-route-7
    records/top-eco-3
    records/top-four-state-3
+   records/tile-signoff-3
