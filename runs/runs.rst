@@ -672,6 +672,28 @@ the top's leave out fill.
      - 
      - 
      - 
+   * - top-route-8
+     - bc35dbb
+     - top at 14 tiles, R24 and R25
+     - detailed route
+     - -43.2, -98.3 extracted
+     - -0.19
+     - -36.5 at FF
+     - 0
+     - 0
+     - 
+     - 
+   * - top-eco-4
+     - bc35dbb
+     - top at 14 tiles, R24 and R25
+     - first routed ECO of top-route-8, extracted
+     - +5.2
+     - 0.0
+     - -1.4 at FF
+     - 
+     - 0 after eight passes, every net
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -735,3 +757,5 @@ The records give the cause and the fix of each.
    records/top-eco-3
    records/top-four-state-3
    records/tile-signoff-3
+   records/top-route-8
+   records/top-eco-4
