@@ -416,7 +416,9 @@ Test
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan
 shift every clock runs at 10 ns, ``test_mode`` is held at 1, and
-``scan_en`` selects shift. The chains invert, because every flop is an SDFH
+``scan_en`` selects shift. ``test_mode`` bypasses both synchronizers of
+``core_rst_n``, so you drive the core reset directly, and you hold
+``core_rst_n`` high while you shift. The chains invert, because every flop is an SDFH
 with an inverting output.
 
 Drive ``scan_en`` against ``core_clk``. It may change from 0 to 30% of the

@@ -69,6 +69,12 @@ modes = ["func"]
 reason = "the core reset is asynchronous to the block and passes a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode bypasses both core reset synchronizers, and the tester holds core_rst_n high while it shifts, so the reset is a static level in both clock domains"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_start_handshake.request*", "u_start_handshake.acknowledge*", "u_status_handshake.request*", "u_status_handshake.acknowledge*", "core_in_reset*"]
 reason = "four-phase handshake levels and the core's reset flag, each into a two-flop synchronizer"
