@@ -694,6 +694,29 @@ the top's leave out fill.
      - 0 after eight passes, every net
      - 
      - 
+   * - top-eco-clock-3
+     - bc35dbb
+     - top at 14 tiles, R24 and R25
+     - second routed ECO and final stage, extracted
+     - +7.3
+     - 0.0
+     - -0.8 at FF
+     - 
+     - 0 after twelve passes, every net
+     - 
+     - 
+   * - top-signoff-6
+     - bc35dbb, 17bc105
+     - top at 14 tiles, R24 and R25
+     - sign-off's timing and logic checks, SIGNOFF FAIL on hold at FF, port
+       register skew and ``SE`` pin slew
+     - +5.8
+     - 0.0
+     - -0.5 at FF
+     - 
+     - 
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -759,3 +782,5 @@ The records give the cause and the fix of each.
    records/tile-signoff-3
    records/top-route-8
    records/top-eco-4
+   records/top-eco-clock-3
+   records/top-signoff-6
