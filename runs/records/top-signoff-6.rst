@@ -59,3 +59,24 @@ over the limit, which the ECO stages' slew repair does not reach.
    * - rtl, equiv, crossings
      - not run
      - pass, crossings after the ``shift`` entry
+
+The project's own checks on the same final database pass for the Vt mix
+(SLVT 0.2%, RVT 97.1%), the channels (8.2 um), the clock tree (register
+clock slew 59.8 ps at TT against 60 ps) and the scan shift of both
+levels. Flat timing of the top with every tile in ``func`` meets setup at
+SS (+5.8 ps, ``chest_data[4]`` into a dispatcher skid entry) and hold at
+SS (+3.0 ps), and misses hold at FF by 1.7 ps, from ``tile[12]``'s result
+data into column 6's result stage, a path between a tile and the top
+that the sign-off reads through the tile's view.
+
+::
+
+   note: worst hold path tile[12].u_tile/result/res_data[51]$_DFF_P_ to column[6].u_result_stage.data_out[51]$_DFF_P_, -1.7 ps
+   FAIL func fast hold WNS -1.7 ps, TNS -2.6 ps
+
+In ``shift`` at SS flat timing meets setup (+729.8 ps) and hold
+(+3.0 ps). Its run at FF in ``shift`` was stopped before it ended, so
+that the work landed between runs, and gives no figure. The four-state
+check of this build's synthesized netlist and the layer loop were not
+run. The full sign-off, with DRC, LVS, drop, power and gate simulation,
+was not run either.
