@@ -717,6 +717,28 @@ the top's leave out fill.
      - 
      - 
      - 
+   * - top-patch-1
+     - after 8bfac03
+     - top at 14 tiles, R24 and R25
+     - first sign-off patch, three rounds of port skew cells, set aside
+     - -0.2
+     - 0.0
+     - -14.2 at FF
+     - 
+     - 0, 172 nets
+     - 
+     - 
+   * - top-patch-2
+     - after 8bfac03
+     - top at 14 tiles, R24 and R25
+     - sign-off patch of port register skew and ``scan_en`` slew, extracted
+     - +1.2
+     - 0.0
+     - +0.4 at FF
+     - 
+     - 0 after twelve passes, 56 nets
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -784,3 +806,5 @@ The records give the cause and the fix of each.
    records/top-eco-4
    records/top-eco-clock-3
    records/top-signoff-6
+   records/top-patch-1
+   records/top-patch-2

@@ -5,6 +5,7 @@ source flow/top/settings/eco.tcl
 source flow/lib/asap7.tcl
 source flow/lib/report.tcl
 source flow/top/procs.tcl
+source flow/lib/eco_patch.tcl
 
 set build $::env(FLOW_BUILD)
 set views $::env(FLOW_TILE_VIEWS)
@@ -12,23 +13,14 @@ set reports $build/final/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
-# Read the routed design
+# Read the patched design
 report_step "read"
-read_db $build/eco_clock/$design.odb
+read_db $build/patch_setup/$design.odb
 top_read_repair_lefs $eco_flavours
 top_read_corners $cts_corners [concat $flavours $eco_flavours] $build/lib $views
 
-# Rename each net that shares its name with an instance, since the written netlist and SPEF would give two objects one name
-# Yosys then stops on the netlist, and OpenSTA drops the net's inner nodes from the SPEF (STA-1652).
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "Renamed $renamed nets that shared an instance's name"
+# Rename each net that shares its name with an instance
+patch_rename_shared_nets
 
 # Fill every gap in the rows
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires.

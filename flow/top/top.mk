@@ -10,6 +10,9 @@ TOP_STAGES_cts := synth floorplan place cts
 TOP_STAGES_route := $(TOP_STAGES_cts) route
 TOP_STAGES_eco := $(TOP_STAGES_route) eco
 TOP_STAGES_eco_clock := $(TOP_STAGES_eco)
+TOP_STAGES_patch := $(TOP_STAGES_eco) patch
+TOP_STAGES_patch_hold := $(TOP_STAGES_patch)
+TOP_STAGES_patch_setup := $(TOP_STAGES_patch) patch_setup
 TOP_STAGES_final := $(TOP_STAGES_eco) final
 TOP_SDC := constraints/sqrd_top.sdc
 TOP_SRAM := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
@@ -22,7 +25,7 @@ TOP_RTL = $(shell $(PYTHON) -c 'import json; top = json.load(open("designs/sqrd_
 TOP_ENV = FLOW_BUILD=$(TOP_BUILD) FLOW_TILE_VIEWS=$(TOP_VIEWS) FLOW_TILE_LIB=$(TOP_VIEWS)/sqrd_tile_ss.lib THREADS=$(THREADS)
 TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(abspath $(TOP_VIEWS))/sqrd_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-eco top-eco-clock top-final top-signoff
+.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-eco top-eco-clock top-patch top-patch-hold top-patch-setup top-final top-signoff
 
 # Synthesis, the tile and the SRAM as black boxes
 top-synth:
@@ -70,14 +73,14 @@ TOP_STAGE_INPUTS := $(TOP_SDC) $(TOP_LIBRARY) flow/top/clock_tree.tcl $(TOP_CORN
 TOP_TILE_GDS ?= $(wildcard $(BUILD)/sqrd_tile/final/sqrd_tile.gds)
 TOP_CELL_GDS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# Run one stage of the top after placement: the script, any further command, the picture and the report check
+# Run one stage of the top after placement: the script, any further command, the picture and the report check, under the stage's own name or another's
 define top_stage
 	$(RUN_STAGE) $(1) --dir $(TOP_BUILD)/$(1) \
 		--inputs $(TOP_BUILD)/$(2)/sqrd_top.odb flow/top/$(1).tcl $(call TOP_SETTINGS,$(TOP_STAGES_$(1))) $(TOP_STAGE_INPUTS) $(3) \
 		--outputs sqrd_top.odb sqrd_top.png reports/check.txt $(4) $(TOOL_VERSIONS) --timeout 14400 \
-		-- bash -c '$(TOP_ENV) $(if $(filter route eco eco_clock,$(1)),THREADS=$(ROUTE_THREADS)) $(OPENROAD) flow/top/$(1).tcl && $(5) \
+		-- bash -c '$(TOP_ENV) $(if $(filter route eco eco_clock patch patch_hold,$(1)),THREADS=$(ROUTE_THREADS)) $(OPENROAD) flow/top/$(1).tcl && $(5) \
 			$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/$(1)/sqrd_top.def $(TOP_BUILD)/$(1)/sqrd_top.png $(TOP_LEFS) && \
-			$(PYTHON) flow/top/check_stage.py $(1) $(TOP_BUILD)/$(1)/reports > $(TOP_BUILD)/$(1)/reports/check.txt; \
+			$(PYTHON) flow/top/check_stage.py $(or $(6),$(1)) $(TOP_BUILD)/$(1)/reports > $(TOP_BUILD)/$(1)/reports/check.txt; \
 			status=$$?; cat $(TOP_BUILD)/$(1)/reports/check.txt; exit $$status'
 	@cat $(TOP_BUILD)/$(1)/reports/check.txt
 endef
@@ -99,6 +102,17 @@ top-eco: top-route
 top-eco-clock: top-eco
 	$(call top_stage,eco_clock,eco,flow/top/eco.tcl $(TOP_ECO_INPUTS),sqrd_top.def)
 
+# Patch what the sign-off still finds on the routed database, routing only the patched nets: port register skew and scan enable slew first, then hold
+top-patch: top-eco-clock
+	$(call top_stage,patch,eco_clock,flow/lib/eco_patch.tcl $(TOP_ECO_INPUTS),sqrd_top.def reports/port_skew.txt,,eco)
+
+top-patch-hold: top-patch
+	$(call top_stage,patch_hold,patch,flow/top/patch.tcl flow/lib/eco_patch.tcl $(TOP_ECO_INPUTS),sqrd_top.def reports/port_skew.txt,,eco)
+
+# Win back setup by faster flavours where the patches' swaps took it under a margin, keeping every wire
+top-patch-setup: top-patch-hold
+	$(call top_stage,patch_setup,patch_hold,flow/lib/eco.tcl flow/lib/eco_patch.tcl $(TOP_BUILD)/patch_hold/sqrd_top.spef,sqrd_top.def reports/port_skew.txt,,eco)
+
 # Stream the GDS, the SRAM left empty since fakeram ships no layout, and the tile too until its GDS exists
 TOP_STREAM = $(PYTHON_EXE) flow/top/stream.py --def $(TOP_BUILD)/final/sqrd_top.def --top sqrd_top \
 	--out $(TOP_BUILD)/final/sqrd_top.gds --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -106,8 +120,8 @@ TOP_STREAM = $(PYTHON_EXE) flow/top/stream.py --def $(TOP_BUILD)/final/sqrd_top.
 	--allow-empty "fakeram7_.*" $(if $(TOP_TILE_GDS),,--allow-empty sqrd_tile)
 
 # Fill, final views, extracted timing and the GDS
-top-final: top-eco-clock
-	$(call top_stage,final,eco_clock,flow/top/stream.py $(TOP_TILE_GDS),sqrd_top.def sqrd_top.v sqrd_top.gds reports/clocks.txt,$(TOP_STREAM) &&)
+top-final: top-patch-setup
+	$(call top_stage,final,patch_setup,flow/lib/eco_patch.tcl flow/top/stream.py $(TOP_TILE_GDS),sqrd_top.def sqrd_top.v sqrd_top.gds reports/clocks.txt,$(TOP_STREAM) &&)
 
 # Full sign-off of the top in its own build folder
 top-signoff: top-final
