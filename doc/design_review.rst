@@ -8,8 +8,8 @@ plan. A second review of the plan added findings R15 to R18. A review of
 the frozen design added R19 and R20, which changed the frozen RTL, and R21
 and R22, which changed the interface description. The four-state reset
 check of the design at 14 tiles added R23, and the core reset's first
-edges, read against the interface description, added R24 and R25. Each of
-the three changed the frozen RTL. The last column names the test or run
+edges, read against the interface description, added R24 to R26. Each of
+the four changed the frozen RTL. The last column names the test or run
 that shows the fix holds, and its state at the commit that carries this
 table.
 
@@ -259,3 +259,19 @@ Findings
      - Top bench, resets run, starts dropped at three edges after the
        fall, with the core idle and with a carrier running, passes, and
        fails on the RTL before the fix; layout not run yet
+   * - R26
+     - A start written up to 13 ``fabric_clk`` edges before ``core_rst_n``
+       falls, or at the first or second edge after it. The start's wait for
+       two status copies went on through the reset, since the copies stop
+       there and nothing else ended the wait, so ``STATUS.start`` stayed
+       high for the whole reset and fell some edges after bit 4, in a read
+       that showed neither the start nor the reset.
+     - serious
+     - The wait for status copies also clears while the register file's
+       synchronized ``core_rst_n`` is low, so a dropped start clears
+       ``STATUS.start`` within 5 ``fabric_clk`` cycles of the fall, with
+       bit 4 high.
+     - Top bench, resets run, starts dropped from 13 edges before the fall
+       to the fifth after it, with the core idle and with a carrier
+       running, passes, and fails on the RTL before the fix; layout not
+       run yet

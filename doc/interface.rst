@@ -324,11 +324,10 @@ must write it again. A start written after ``core_rst_n`` rises, while
 the reset ends. The register file sees ``core_rst_n`` through a two-flop
 synchronizer on ``fabric_clk``, up to 3 ``fabric_clk`` edges late. A start
 whose data phase ends at one of the first 3 edges after ``core_rst_n``
-rises may therefore be dropped or kept. One that ends at one of the first
-2 edges after ``core_rst_n`` falls may still reach the start handshake
-before the core reset drops it, and ``STATUS.start`` then stays high until
-the core's status copies resume after the reset. Otherwise a dropped start
-clears ``STATUS.start`` from the next read on.
+rises may therefore be dropped or kept. A dropped start clears
+``STATUS.start`` within 5 ``fabric_clk`` cycles after ``core_rst_n`` falls,
+or from the next read for a start written later, and the read in which it
+falls shows bit 4 high.
 
 The channel estimator must drop a carrier that a core reset interrupts and
 present row 0 of tone 0 before you write the next start. The ``chest_``
@@ -406,10 +405,11 @@ a core reset alone, an AHB reset alone and both together, each at its
 minimum length. Each of the three meets a full bank with the next carrier
 backed up behind it and reads in flight, and reads come in every cycle from
 the start of a core reset to edge 14 after it. It checks in every core reset that
-no row is taken from edge 4, and it drops starts whose data phase ends at
-the third, fourth and fifth ``fabric_clk`` edge after ``core_rst_n`` falls,
-with the core idle and with a carrier running, reading ``STATUS`` in every
-cycle behind each.
+no row is taken from edge 4. It drops starts whose data phase ends at each
+``fabric_clk`` edge from 13 edges before ``core_rst_n`` falls to the fifth
+edge after it, with the core idle and with a carrier running, in resets of
+16 to 24 ``core_clk`` cycles and one of 300 to 400, reading ``STATUS`` in
+every cycle behind each.
 
 Test
 ----

@@ -19,9 +19,10 @@ module sqrd_top_tb;
 
   // Count core_clk edges as the interface description does. The store region
   // still acts at the first three edges of a core reset, and takes det_ again
-  // from the twelfth edge after it ends.
+  // from the twelfth edge after it ends at 14 tiles, one edge later for each
+  // tile column more.
   localparam ENTRY_EDGES = 3;
-  localparam FIRST_ACCESS_EDGE = 12;
+  localparam FIRST_ACCESS_EDGE = 5 + (NUM_TILES + 1) / 2;
   localparam EXIT_READS_TO = FIRST_ACCESS_EDGE + 2;
 
   // Take no row from the edge that resets the dispatcher, the fourth of a core reset
@@ -37,12 +38,37 @@ module sqrd_top_tb;
   // Outlast the 40 fabric_clk cycles by which a status copy may lag
   localparam START_QUIET = 120;
 
-  // Let core_rst_n fall shortly before a fabric_clk edge, and end the data
-  // phase of a start that the reset drops at each of these edges after it
+  // Let core_rst_n fall shortly before fabric_clk edge F1, and end the data
+  // phase of a start that the reset drops at each edge from F-13 to F5. F0 is
+  // the last edge before the fall.
   localparam real DROP_LEAD_NS = 0.2;
-  localparam DROP_FIRST_EDGE = 3;
+  localparam DROP_FIRST_EDGE = -13;
   localparam DROP_LAST_EDGE = 5;
   localparam DROP_TONES = 60;
+
+  // Write a tone count of 1 to 14 for each dropped start
+  localparam DROP_COUNT_MAX = 14;
+
+  // Expect STATUS bit 4 from the read whose data phase ends at F4, since the
+  // register file's synchronizer passes the fall at F2 and the read data is
+  // registered at the address edge. A start written from F3 on finds the
+  // reset there and must be gone from the next read.
+  localparam DROP_SHOWN_EDGE = 4;
+  localparam DROP_CLEAR_EDGE = 3;
+
+  // Let a dropped start read pending up to the read whose data phase ends at
+  // F5, or in the read that overlaps its own data phase. The core's side of
+  // the start handshake holds its acknowledge until the store region's reset
+  // at core_clk edge 4, and the acknowledge synchronizer passes its fall at F4.
+  localparam DROP_PENDING_EDGE = 5;
+
+  // Hold each of these core resets for 16 to 24 core_clk cycles, and the one
+  // of the idle start at F1 for 300 to 400
+  localparam DROP_RESET_MIN = 16;
+  localparam DROP_RESET_MAX = 24;
+  localparam DROP_LONG_EDGE = 1;
+  localparam DROP_LONG_MIN = 300;
+  localparam DROP_LONG_MAX = 400;
 
   // Sweep the AHB reset over a start transfer, and keep every start written
   // at least this many fabric_clk cycles before the reset
@@ -318,6 +344,7 @@ module sqrd_top_tb;
   real core_reset_delay_ns;
   real core_reset_end_ns;
   real core_fall_ns;
+  integer core_reset_cycles;
 
   // Rows offered and taken at the edges of each core reset
   reg ready_watch;
@@ -332,6 +359,8 @@ module sqrd_top_tb;
   // STATUS reads behind a start that a core reset drops
   reg [7:0] status_trace [0:STATUS_LIMIT-1];
   integer drop_trials;
+  integer drop_settled;
+  integer drop_pending_last;
 
   // Main sequence
   reg [31:0] read_value;
@@ -676,6 +705,7 @@ module sqrd_top_tb;
     core_reset_delay_ns = 0.0;
     core_reset_end_ns = 0.0;
     core_fall_ns = 0.0;
+    core_reset_cycles = CORE_RESET_CYCLES;
     ready_watch = 1'b0;
     ready_low_from = READY_LOW_EDGE;
     ready_last_edge = 0;
@@ -685,6 +715,8 @@ module sqrd_top_tb;
     ready_checks = 0;
     offered_resets = 0;
     drop_trials = 0;
+    drop_settled = 0;
+    drop_pending_last = DROP_FIRST_EDGE;
   end
 
   // Drive core resets on request, asynchronously to both clocks
@@ -696,7 +728,7 @@ module sqrd_top_tb;
       core_fall_ns = $realtime;
       core_rst_n = 1'b0;
       core_resets = core_resets + 1;
-      #(CORE_RESET_CYCLES * core_period_ns);
+      #(core_reset_cycles * core_period_ns);
       core_rst_n = 1'b1;
       core_reset_go = 1'b0;
     end
@@ -1327,7 +1359,7 @@ module sqrd_top_tb;
     input real delay_ns;
     begin
       core_reset_delay_ns = delay_ns;
-      core_reset_end_ns = $realtime + delay_ns + CORE_RESET_CYCLES * core_period_ns;
+      core_reset_end_ns = $realtime + delay_ns + core_reset_cycles * core_period_ns;
       core_reset_go = 1'b1;
     end
   endtask
@@ -1545,7 +1577,7 @@ module sqrd_top_tb;
       // Let it land at the third or fourth fabric_clk edge of the reset, past the
       // register file's synchronizer, and read STATUS before the reset ends. A
       // start written at the first two edges may go on to the handshake, and
-      // STATUS.start then stays high until the status copies resume.
+      // STATUS.start may then stay high up to the fifth edge of the reset.
       if (access == 4) begin
         wait (!core_rst_n);
         @(negedge fabric_clk);
@@ -2045,24 +2077,53 @@ module sqrd_top_tb;
   // Write a start that a core reset drops, and read STATUS in every cycle behind it.
   // core_rst_n falls shortly before fabric_clk edge F1, and the start's data
   // phase ends at edge F(write_edge), where the first read takes its address
-  // phase. STATUS.busy can't show a dropped start, so until a read shows the
-  // core in reset with the start gone, no read may show the start gone
-  // without the core in reset.
+  // phase. Each read is named by the edge that ends its data phase.
+  // STATUS.busy can't show a dropped start, so until a read shows the core in
+  // reset with the start gone, no read may show the start gone without the
+  // core in reset. A read that ends before F4 can't show the reset yet, and
+  // may instead show the start settled as usual, with STATUS.busy high for the
+  // carrier that took it or for the one that made the core ignore it.
   task start_dropped_watch;
     input integer write_edge;
     input integer busy;
+    input integer tones;
+    input integer reset_cycles;
     integer reads;
+    integer read_edge;
     integer misses;
     integer first_miss;
     integer pending_reads;
+    integer pending_last;
+    integer pending_after;
+    integer late_reads;
+    integer first_late;
+    integer unshown_reads;
+    integer first_unshown;
+    integer settled_edge;
     integer trace;
+    integer repeats;
+    integer rows_before;
     reg shown;
     begin
+      rows_before = rows_taken;
+
+      // Let a start that reaches the core before the reset arm its carrier
+      if (!busy && write_edge <= 0) begin
+        carrier_tones[carrier_count] = tones;
+        carrier_count = carrier_count + 1;
+      end
+
+      // Time the fall from the start's address phase, or the address phase from the fall
+      core_reset_cycles = reset_cycles;
       @(negedge fabric_clk);
-      core_reset_after(1.25 - DROP_LEAD_NS);
+      if (write_edge < 2)
+        core_reset_after(1.25 + 2.5 * (2 - write_edge) - DROP_LEAD_NS);
+      else
+        core_reset_after(1.25 - DROP_LEAD_NS);
+      if (write_edge > 2)
+        fabric_wait(write_edge - 2);
 
       // Take the start's address phase at the edge before its data phase ends
-      fabric_wait(write_edge - 2);
       ahb_hsel = 1'b1;
       ahb_haddr = CONTROL;
       ahb_htrans = 2'b10;
@@ -2073,50 +2134,114 @@ module sqrd_top_tb;
       ahb_hwrite = 1'b0;
       ahb_hwdata = 32'd1;
 
-      // Read until STATUS shows the core out of reset after core_rst_n rises
+      // Read until STATUS shows the core out of reset and no start pending after core_rst_n rises
       reads = 0;
       misses = 0;
-      first_miss = -1;
+      first_miss = 0;
       pending_reads = 0;
+      pending_last = DROP_FIRST_EDGE;
+      pending_after = DROP_FIRST_EDGE;
+      late_reads = 0;
+      first_late = 0;
+      unshown_reads = 0;
+      first_unshown = 0;
+      settled_edge = DROP_SHOWN_EDGE;
       shown = 1'b0;
       read_value = 32'd0;
-      while (!($realtime > core_reset_end_ns && !read_value[4]) && reads < STATUS_LIMIT) begin
+      while (!($realtime > core_reset_end_ns && !read_value[4] && !read_value[0]) && reads < STATUS_LIMIT) begin
         @(negedge fabric_clk);
         ahb_hwdata = $urandom;
         read_value = ahb_hrdata;
+        read_edge = write_edge + 1 + reads;
         status_trace[reads] = read_value[7:0];
-        if (!shown && !read_value[0] && !read_value[4]) begin
-          misses = misses + 1;
-          if (first_miss < 0)
-            first_miss = reads;
+
+        // Tell a start that settled before the reset from one dropped unseen
+        if (!shown && settled_edge >= DROP_SHOWN_EDGE && !read_value[0] && !read_value[4]) begin
+          if (read_edge < DROP_SHOWN_EDGE && read_value[1]) begin
+            settled_edge = read_edge;
+          end else begin
+            misses = misses + 1;
+            if (misses == 1)
+              first_miss = read_edge;
+          end
         end
         if (!read_value[0] && read_value[4])
           shown = 1'b1;
-        if (reads > 0 && read_value[0])
-          pending_reads = pending_reads + 1;
+
+        // Check the reads that must show the core in reset
+        if (read_edge >= DROP_SHOWN_EDGE && $realtime < core_reset_end_ns && !read_value[4]) begin
+          unshown_reads = unshown_reads + 1;
+          if (unshown_reads == 1)
+            first_unshown = read_edge;
+        end
+
+        // Check the reads after the one that overlaps the start's data phase
+        if (read_value[0]) begin
+          pending_last = read_edge;
+          if (reads > 0) begin
+            pending_after = read_edge;
+            if (read_edge > DROP_PENDING_EDGE) begin
+              late_reads = late_reads + 1;
+              if (late_reads == 1)
+                first_late = read_edge;
+            end
+            if (write_edge >= DROP_CLEAR_EDGE)
+              pending_reads = pending_reads + 1;
+          end
+        end
         reads = reads + 1;
       end
       ahb_hsel = 1'b0;
       ahb_htrans = 2'b00;
       ahb_haddr = $urandom;
       @(negedge fabric_clk);
+      core_reset_cycles = CORE_RESET_CYCLES;
 
-      $write("fabric cycle %0d: start dropped at F%0d, %0s, STATUS from F%0d:", fabric_cycle, write_edge, busy ? "carrier running" : "core idle", write_edge);
-      for (trace = 0; trace < reads; trace = trace + 1)
-        $write(" %02h", status_trace[trace]);
-      $write("\n");
+      // Print the reads, with a long run of one value as value*count
+      $write("fabric cycle %0d: start of %0d tones dropped at F%0d, %0s, core reset of %0d core_clk cycles, STATUS in reads ending from F%0d:", fabric_cycle, tones, write_edge, busy ? "carrier running" : "core idle", reset_cycles, write_edge + 1);
+      trace = 0;
+      while (trace < reads) begin
+        repeats = 1;
+        while (trace + repeats < reads && status_trace[trace + repeats] == status_trace[trace])
+          repeats = repeats + 1;
+        if (repeats > 16) begin
+          $write(" %02h*%0d", status_trace[trace], repeats);
+          trace = trace + repeats;
+        end else begin
+          $write(" %02h", status_trace[trace]);
+          trace = trace + 1;
+        end
+      end
+      if (settled_edge < DROP_SHOWN_EDGE)
+        $write(", settled at F%0d", settled_edge);
+      else
+        $write(", pending to F%0d", pending_last);
+      $write(", %0d rows taken\n", rows_taken - rows_before);
+
       if (misses > 0) begin
-        $display("ERROR fabric cycle %0d: %0d STATUS reads from F%0d on show the dropped start gone with bit 4 low, expected the core shown in reset", fabric_cycle, misses, write_edge + first_miss);
+        $display("ERROR fabric cycle %0d: %0d STATUS reads from the one ending at F%0d show the dropped start gone with bit 4 low, expected the core shown in reset", fabric_cycle, misses, first_miss);
         report_error;
       end
       if (!shown) begin
         $display("ERROR fabric cycle %0d: no STATUS read shows the core in reset with the dropped start gone", fabric_cycle);
         report_error;
       end
+      if (unshown_reads > 0) begin
+        $display("ERROR fabric cycle %0d: %0d STATUS reads from the one ending at F%0d show bit 4 low while core_rst_n is low, expected it high from F%0d", fabric_cycle, unshown_reads, first_unshown, DROP_SHOWN_EDGE);
+        report_error;
+      end
+      if (late_reads > 0) begin
+        $display("ERROR fabric cycle %0d: %0d STATUS reads from the one ending at F%0d show the dropped start pending, expected it gone after F%0d", fabric_cycle, late_reads, first_late, DROP_PENDING_EDGE);
+        report_error;
+      end
       if (pending_reads > 0) begin
         $display("ERROR fabric cycle %0d: %0d STATUS reads after the start's data phase show it pending, expected it cleared at once", fabric_cycle, pending_reads);
         report_error;
       end
+      if (settled_edge < DROP_SHOWN_EDGE)
+        drop_settled = drop_settled + 1;
+      else if (pending_after > drop_pending_last)
+        drop_pending_last = pending_after;
       quiet_check(100);
       drop_trials = drop_trials + 1;
     end
@@ -2124,10 +2249,12 @@ module sqrd_top_tb;
 
   // Drop starts with the core idle and with a carrier running.
   // Each carrier is watched until STATUS.start falls, so that the dropped
-  // start is the only one pending.
+  // start is the only one pending. The core must then run a new start.
   task run_dropped_starts;
     integer busy;
     integer write_edge;
+    integer tones;
+    integer reset_cycles;
     begin
       for (busy = 0; busy < 2; busy = busy + 1) begin
         for (write_edge = DROP_FIRST_EDGE; write_edge <= DROP_LAST_EDGE; write_edge = write_edge + 1) begin
@@ -2135,11 +2262,26 @@ module sqrd_top_tb;
             ahb_write(TONE_COUNT, DROP_TONES);
             start_watched(DROP_TONES);
           end
-          start_dropped_watch(write_edge, busy);
+          tones = 1 + pick(DROP_COUNT_MAX - 1);
+          ahb_write(TONE_COUNT, tones);
+          if (!busy && write_edge == DROP_LONG_EDGE)
+            reset_cycles = DROP_LONG_MIN + pick(DROP_LONG_MAX - DROP_LONG_MIN);
+          else
+            reset_cycles = DROP_RESET_MIN + pick(DROP_RESET_MAX - DROP_RESET_MIN);
+          start_dropped_watch(write_edge, busy, tones, reset_cycles);
         end
       end
+      $display("fabric cycle %0d: %0d dropped starts watched, %0d settled before the reset, the last read after the start's data phase that shows a dropped start pending ends at F%0d", fabric_cycle, drop_trials, drop_settled, drop_pending_last);
       idle_check;
       counters_check(0);
+
+      // Run a new start after the drops
+      tones = 1 + pick(DROP_COUNT_MAX - 1);
+      ahb_write(TONE_COUNT, tones);
+      start_watched(tones);
+      carrier_wait(carrier_count - 1);
+      counters_check(tones);
+      idle_check;
     end
   endtask
 

@@ -89,9 +89,9 @@ always @(posedge clock) begin
 end
 
 // Keep the start pending until two status copies taken after it have arrived.
-// The first copy may have left the core before the start was acted on.
+// The first copy may have left the core before the start was acted on, and the copies stop in a core reset, which drops the start.
 always @(posedge clock) begin
-    if (!reset_n)
+    if (!reset_n || !core_reset_n)
         status_wait <= 2'd0;
     else if (start_busy)
         status_wait <= 2'd2;
