@@ -17,7 +17,7 @@ TOP_ODB ?= $(TOP_FINAL)/sqrd_top.odb
 TOP_NETLIST ?= $(TOP_FINAL)/sqrd_top.v
 TOP_SPEF ?= $(TOP_FINAL)/sqrd_top.spef
 TOP_CHAINS ?= $(TOP_BUILD)/place/scan_chains.txt
-TOP_SYNTH ?= $(TOP_BUILD)/synth/sqrd_top.v
+TOP_SYNTH ?= $(TOP_BUILD)/resynth/synth/sqrd_top.v
 
 # Give FOUR_STATE_TILES = netlist to simulate the top's netlist with the tile's (15 minutes, 7 GB) in place of its RTL
 FOUR_STATE_TILES ?= rtl

@@ -11,7 +11,7 @@ tile_gds = "build/sqrd_tile/final/sqrd_tile.gds"
 tile_report = "build/sqrd_tile/signoff/report.json"
 
 [files]
-synth = "$build/synth/sqrd_top.v"
+synth = "$build/resynth/synth/sqrd_top.v"
 odb = "$build/final/sqrd_top.odb"
 gds = "$build/final/sqrd_top.gds"
 

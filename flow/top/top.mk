@@ -13,6 +13,7 @@ TOP_STAGES_eco_clock := $(TOP_STAGES_eco)
 TOP_STAGES_patch := $(TOP_STAGES_eco) patch
 TOP_STAGES_patch_hold := $(TOP_STAGES_patch)
 TOP_STAGES_patch_setup := $(TOP_STAGES_patch) patch_setup
+TOP_STAGES_patch_logic := $(TOP_STAGES_patch_setup) patch_logic
 TOP_STAGES_final := $(TOP_STAGES_eco) final
 TOP_SDC := constraints/sqrd_top.sdc
 TOP_SRAM := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
@@ -25,15 +26,28 @@ TOP_RTL = $(shell $(PYTHON) -c 'import json; top = json.load(open("designs/sqrd_
 TOP_ENV = FLOW_BUILD=$(TOP_BUILD) FLOW_TILE_VIEWS=$(TOP_VIEWS) FLOW_TILE_LIB=$(TOP_VIEWS)/sqrd_tile_ss.lib THREADS=$(THREADS)
 TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(abspath $(TOP_VIEWS))/sqrd_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-eco top-eco-clock top-patch top-patch-hold top-patch-setup top-final top-signoff
+.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-eco top-eco-clock top-patch top-patch-hold top-patch-setup top-patch-logic top-resynth top-final top-signoff
 
-# Synthesis, the tile and the SRAM as black boxes
+# Synthesis of the RTL that the layout was built from, the tile and the SRAM as black boxes
+# Take the current RTL without the logic patch, a git diff of the change that the patch_logic stage adds to the routed database, so that the change reruns no stage before that one.
+TOP_LOGIC_PATCH := flow/top/patch_logic.diff
+TOP_BASE_RTL = $(addprefix $(TOP_BUILD)/synth/rtl/,$(TOP_RTL))
+TOP_SYNTH_INPUTS = designs/sqrd_top.json flow/top/synth.tcl $(call TOP_SETTINGS,synth) flow/lib/asap7.tcl flow/lib/synth.tcl flow/lib/abc_delay.script $(TOP_TILE) $(TOP_SRAM)
 top-synth:
 	$(RUN_STAGE) synth --dir $(TOP_BUILD)/synth \
-		--inputs $(TOP_RTL) designs/sqrd_top.json flow/top/synth.tcl $(call TOP_SETTINGS,synth) flow/lib/asap7.tcl flow/lib/synth.tcl flow/lib/abc_delay.script $(TOP_TILE) $(TOP_SRAM) \
+		--inputs $(TOP_RTL) $(TOP_LOGIC_PATCH) $(TOP_SYNTH_INPUTS) \
 		--outputs sqrd_top.v reports/stat.txt $(TOOL_VERSIONS) \
-		-- bash -c '$(TOP_ENV) FLOW_RTL="$(TOP_RTL)" yosys -c flow/top/synth.tcl'
+		-- bash -c 'rm -rf $(TOP_BUILD)/synth/rtl && mkdir -p $(TOP_BUILD)/synth/rtl && cp --parents $(TOP_RTL) $(TOP_BUILD)/synth/rtl && \
+			patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(TOP_BUILD)/synth/rtl < $(TOP_LOGIC_PATCH) && \
+			$(TOP_ENV) FLOW_RTL="$(TOP_BASE_RTL)" yosys -c flow/top/synth.tcl'
 	@grep -E "^ +[0-9]+ +(cells|[A-Za-z0-9_]*(DFF|SDF|ICG|sqrd_tile|fakeram)[A-Za-z0-9_]*)$$" $(TOP_BUILD)/synth/reports/stat.txt
+
+# Synthesise the current RTL, against which the sign-off proves the patched layout
+top-resynth: top-synth
+	$(RUN_STAGE) resynth --dir $(TOP_BUILD)/resynth \
+		--inputs $(TOP_RTL) $(TOP_SYNTH_INPUTS) \
+		--outputs synth/sqrd_top.v synth/reports/stat.txt $(TOOL_VERSIONS) \
+		-- bash -c '$(TOP_ENV) FLOW_BUILD=$(TOP_BUILD)/resynth FLOW_RTL="$(TOP_RTL)" yosys -c flow/top/synth.tcl'
 
 # Floorplan, scan flops, pins, taps, power grid and bump sites, then the floorplan check
 top-floorplan: top-synth
@@ -78,7 +92,7 @@ define top_stage
 	$(RUN_STAGE) $(1) --dir $(TOP_BUILD)/$(1) \
 		--inputs $(TOP_BUILD)/$(2)/sqrd_top.odb flow/top/$(1).tcl $(call TOP_SETTINGS,$(TOP_STAGES_$(1))) $(TOP_STAGE_INPUTS) $(3) \
 		--outputs sqrd_top.odb sqrd_top.png reports/check.txt $(4) $(TOOL_VERSIONS) --timeout 14400 \
-		-- bash -c '$(TOP_ENV) $(if $(filter route eco eco_clock patch patch_hold,$(1)),THREADS=$(ROUTE_THREADS)) $(OPENROAD) flow/top/$(1).tcl && $(5) \
+		-- bash -c '$(TOP_ENV) $(if $(filter route eco eco_clock patch patch_hold patch_logic,$(1)),THREADS=$(ROUTE_THREADS)) $(OPENROAD) flow/top/$(1).tcl && $(5) \
 			$(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD)/$(1)/sqrd_top.def $(TOP_BUILD)/$(1)/sqrd_top.png $(TOP_LEFS) && \
 			$(PYTHON) flow/top/check_stage.py $(or $(6),$(1)) $(TOP_BUILD)/$(1)/reports > $(TOP_BUILD)/$(1)/reports/check.txt; \
 			status=$$?; cat $(TOP_BUILD)/$(1)/reports/check.txt; exit $$status'
@@ -113,6 +127,10 @@ top-patch-hold: top-patch
 top-patch-setup: top-patch-hold
 	$(call top_stage,patch_setup,patch_hold,flow/lib/eco.tcl flow/lib/eco_patch.tcl $(TOP_BUILD)/patch_hold/sqrd_top.spef,sqrd_top.def reports/port_skew.txt,,eco)
 
+# Add the logic patch to the routed database, routing only its nets
+top-patch-logic: top-patch-setup
+	$(call top_stage,patch_logic,patch_setup,$(TOP_LOGIC_PATCH) flow/lib/eco.tcl flow/lib/eco_patch.tcl $(TOP_ECO_INPUTS) $(TOP_BUILD)/patch_setup/sqrd_top.spef,sqrd_top.def reports/port_skew.txt,,eco)
+
 # Stream the GDS, the SRAM left empty since fakeram ships no layout, and the tile too until its GDS exists
 TOP_STREAM = $(PYTHON_EXE) flow/top/stream.py --def $(TOP_BUILD)/final/sqrd_top.def --top sqrd_top \
 	--out $(TOP_BUILD)/final/sqrd_top.gds --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -120,8 +138,8 @@ TOP_STREAM = $(PYTHON_EXE) flow/top/stream.py --def $(TOP_BUILD)/final/sqrd_top.
 	--allow-empty "fakeram7_.*" $(if $(TOP_TILE_GDS),,--allow-empty sqrd_tile)
 
 # Fill, final views, extracted timing and the GDS
-top-final: top-patch-setup
-	$(call top_stage,final,patch_setup,flow/lib/eco_patch.tcl flow/top/stream.py $(TOP_TILE_GDS),sqrd_top.def sqrd_top.v sqrd_top.gds reports/clocks.txt,$(TOP_STREAM) &&)
+top-final: top-patch-logic top-resynth
+	$(call top_stage,final,patch_logic,flow/lib/eco_patch.tcl flow/top/stream.py $(TOP_TILE_GDS),sqrd_top.def sqrd_top.v sqrd_top.gds reports/clocks.txt,$(TOP_STREAM) &&)
 
 # Full sign-off of the top in its own build folder
 top-signoff: top-final
