@@ -15,7 +15,7 @@ set_thread_count $::env(THREADS)
 
 # Read the patched design
 report_step "read"
-read_db $build/patch_logic/$design.odb
+read_db $build/patch_flavour/$design.odb
 top_read_repair_lefs $eco_flavours
 top_read_corners $cts_corners [concat $flavours $eco_flavours] $build/lib $views
 

@@ -49,18 +49,13 @@ set before [eco_snapshot]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Invert the synchronized core reset beside its register
-set reset_register [$block findInst $patch_logic_reset_register]
-if {$reset_register eq "NULL"} {
-    error "patch_logic: no register $patch_logic_reset_register"
+# Take the synchronized core reset from its driver
+set reset_driver [$block findInst $patch_logic_reset_driver]
+if {$reset_driver eq "NULL"} {
+    error "patch_logic: no cell $patch_logic_reset_driver"
 }
-set inverter [odb::dbInst_create $block [$db findMaster $patch_logic_inverter_cell] patch_logic_core_reset_n]
-set reset_n [odb::dbNet_create $block patch_logic_core_reset_n_net]
-[$inverter findITerm A] connect [[$reset_register findITerm QN] getNet]
-[$inverter findITerm Y] connect $reset_n
-$inverter setLocation {*}[$reset_register getLocation]
-$inverter setPlacementStatus PLACED
-lappend ::trim_new_cells [$inverter getName]
+set reset_n [[$reset_driver findITerm Y] getNet]
+puts "Logic patch: core reset from [$reset_n getName], driven by [$reset_driver getName]"
 
 # Gate each register's next state with it
 set gate_master [$db findMaster $patch_logic_gate_cell]

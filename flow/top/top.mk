@@ -14,6 +14,7 @@ TOP_STAGES_patch := $(TOP_STAGES_eco) patch
 TOP_STAGES_patch_hold := $(TOP_STAGES_patch)
 TOP_STAGES_patch_setup := $(TOP_STAGES_patch) patch_setup
 TOP_STAGES_patch_logic := $(TOP_STAGES_patch_setup) patch_logic
+TOP_STAGES_patch_flavour := $(TOP_STAGES_patch_logic) patch_flavour
 TOP_STAGES_final := $(TOP_STAGES_eco) final
 TOP_SDC := constraints/sqrd_top.sdc
 TOP_SRAM := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
@@ -26,7 +27,7 @@ TOP_RTL = $(shell $(PYTHON) -c 'import json; top = json.load(open("designs/sqrd_
 TOP_ENV = FLOW_BUILD=$(TOP_BUILD) FLOW_TILE_VIEWS=$(TOP_VIEWS) FLOW_TILE_LIB=$(TOP_VIEWS)/sqrd_tile_ss.lib THREADS=$(THREADS)
 TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(abspath $(TOP_VIEWS))/sqrd_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-eco top-eco-clock top-patch top-patch-hold top-patch-setup top-patch-logic top-resynth top-final top-signoff
+.PHONY: top-synth top-floorplan top-place top-early top-cts top-route top-eco top-eco-clock top-patch top-patch-hold top-patch-setup top-patch-logic top-patch-flavour top-resynth top-final top-signoff
 
 # Synthesis of the RTL that the layout was built from, the tile and the SRAM as black boxes
 # Take the current RTL without the logic patch, a git diff of the change that the patch_logic stage adds to the routed database, so that the change reruns no stage before that one.
@@ -131,6 +132,10 @@ top-patch-setup: top-patch-hold
 top-patch-logic: top-patch-setup
 	$(call top_stage,patch_logic,patch_setup,$(TOP_LOGIC_PATCH) flow/lib/eco.tcl flow/lib/eco_patch.tcl $(TOP_ECO_INPUTS) $(TOP_BUILD)/patch_setup/sqrd_top.spef,sqrd_top.def reports/port_skew.txt,,eco)
 
+# Set the flavours that the settings list on the logic patch's database, keeping every wire
+top-patch-flavour: top-patch-logic
+	$(call top_stage,patch_flavour,patch_logic,flow/lib/eco.tcl flow/lib/eco_patch.tcl $(TOP_BUILD)/patch_logic/sqrd_top.spef,sqrd_top.def reports/port_skew.txt,,eco)
+
 # Stream the GDS, the SRAM left empty since fakeram ships no layout, and the tile too until its GDS exists
 TOP_STREAM = $(PYTHON_EXE) flow/top/stream.py --def $(TOP_BUILD)/final/sqrd_top.def --top sqrd_top \
 	--out $(TOP_BUILD)/final/sqrd_top.gds --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -138,8 +143,8 @@ TOP_STREAM = $(PYTHON_EXE) flow/top/stream.py --def $(TOP_BUILD)/final/sqrd_top.
 	--allow-empty "fakeram7_.*" $(if $(TOP_TILE_GDS),,--allow-empty sqrd_tile)
 
 # Fill, final views, extracted timing and the GDS
-top-final: top-patch-logic top-resynth
-	$(call top_stage,final,patch_logic,flow/lib/eco_patch.tcl flow/top/stream.py $(TOP_TILE_GDS),sqrd_top.def sqrd_top.v sqrd_top.gds reports/clocks.txt,$(TOP_STREAM) &&)
+top-final: top-patch-flavour top-resynth
+	$(call top_stage,final,patch_flavour,flow/lib/eco_patch.tcl flow/top/stream.py $(TOP_TILE_GDS),sqrd_top.def sqrd_top.v sqrd_top.gds reports/clocks.txt,$(TOP_STREAM) &&)
 
 # Full sign-off of the top in its own build folder
 top-signoff: top-final
