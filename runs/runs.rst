@@ -718,7 +718,7 @@ the top's leave out fill.
      - 
      - 
    * - top-patch-1
-     - after 8bfac03
+     - before 69f2472
      - top at 14 tiles, R24 and R25
      - first sign-off patch, three rounds of port skew cells, set aside
      - -0.2
@@ -729,7 +729,7 @@ the top's leave out fill.
      - 
      - 
    * - top-patch-2
-     - after 8bfac03
+     - 69f2472
      - top at 14 tiles, R24 and R25
      - sign-off patch of port register skew and ``scan_en`` slew, extracted
      - +1.2
@@ -737,6 +737,62 @@ the top's leave out fill.
      - +0.4 at FF
      - 
      - 0 after twelve passes, 56 nets
+     - 
+     - 
+   * - top-patch-3
+     - 69f2472
+     - top at 14 tiles, R24 and R25
+     - hold patch by 46 delay cells and one setup swap, extracted
+     - +6.0
+     - 0.0
+     - +1.5 at FF
+     - 
+     - 0, 91 nets
+     - 
+     - 
+   * - top-signoff-7
+     - 69f2472
+     - top at 14 tiles, R24 and R25
+     - sign-off's timing checks, SIGNOFF FAIL on hold at FF
+     - +6.2
+     - 0.0
+     - -0.7 at FF
+     - 
+     - 
+     - 
+     - 
+   * - top-patch-4
+     - 96e82cb, 1f0efa1
+     - top at 14 tiles, R24 to R26
+     - logic patch of R26 on the routed database, extracted
+     - +0.7
+     - 0.0
+     - +3.3 at FF
+     - 
+     - 0, 5 nets and one unrouted
+     - 
+     - 
+   * - top-signoff-8
+     - 96e82cb
+     - top at 14 tiles, R24 to R26
+     - sign-off on the first logic patch, stopped, SIGNOFF FAIL on setup at
+       SS, rtl and equiv
+     - -1.6
+     - 0.0
+     - +2.2 at FF
+     - 
+     - 
+     - 
+     - 
+   * - top-patch-5
+     - 1f0efa1
+     - top at 14 tiles, R24 to R26
+     - flavour patch of ``chest_valid``'s path, extracted
+     - +6.0
+     - 0.0
+     - +2.2 at FF
+     - 
+     - 
      - 
      - 
 
@@ -808,3 +864,8 @@ The records give the cause and the fix of each.
    records/top-signoff-6
    records/top-patch-1
    records/top-patch-2
+   records/top-patch-3
+   records/top-signoff-7
+   records/top-patch-4
+   records/top-signoff-8
+   records/top-patch-5
