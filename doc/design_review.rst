@@ -110,13 +110,15 @@ Findings
        drop there is over the top's 2% share.
      - serious
      - The store region gets its own M7 mesh and closer M8 and M9 straps.
-     - ``signoff run --only ir`` at the top (not run yet)
+     - The sign-off's IR check at the top, 1.90% on VDD, passes
+       (top-signoff-9)
    * - R12
      - The tile's reserved M6 band has no M6 straps, and stock M5 straps
        fed from one end drop about 1.9% against the tile's 1%.
      - serious
      - M5 straps at a 1.8 um pitch in the tile.
-     - ``signoff run --only ir`` at the tile (not run yet)
+     - The sign-off's IR check at the tile, 0.79% on VDD, passes
+       (tile-signoff-2)
    * - R13
      - Flat timing reads block hold 4 to 6 ps worse, and views written
        with a driving cell flatter hold at the top.
@@ -176,7 +178,7 @@ Findings
        as a change to the RTL frozen at 7e25ccb. The top's limit is 34.28
        cycles a tone.
      - Top bench, workload run, 31.64 cycles a tone, passes; laid out and
-       signed off at 14 tiles before R23 (top-signoff-4)
+       signed off at 14 tiles (top-signoff-9)
    * - R20
      - A column's reset register drives the column's spine stages and both
        its tiles. At 15 tiles that net missed setup at SS into tile[1]
@@ -186,7 +188,8 @@ Findings
        column's register with the same input, placed at the tile and kept
        apart through synthesis. The tiles enter and leave reset in the same
        cycles as before.
-     - Top bench, resets run, passes; timing at 14 tiles not run yet
+     - Top bench, resets run, passes; the sign-off's timing at 14 tiles
+       passes (top-signoff-9)
    * - R21
      - The interface description said only that reads and releases are
        ignored while the core is in reset. The store region leaves reset
@@ -228,8 +231,8 @@ Findings
      - Four-state reset check on the RTL and the synthesized netlists,
        passes; top bench, resets run, with a start written while
        ``core_rst_n`` is low, one written after it rises, and one on its
-       way to the core when the reset begins, passes; laid out, not yet
-       signed off
+       way to the core when the reset begins, passes; laid out and signed
+       off (top-signoff-9)
    * - R24
      - A carrier armed, rows offered in every cycle, and a core reset.
        ``chest_ready`` came straight from the dispatcher's ready register,
@@ -243,8 +246,8 @@ Findings
        The ``det_`` inputs already take no transfer that the store
        region's reset would lose.
      - Top bench, resets run, every core reset checked for a row taken
-       from edge 4, passes, and fails on the RTL before the fix; layout
-       not run yet
+       from edge 4, passes, and fails on the RTL before the fix; laid out
+       and signed off (top-signoff-9)
    * - R25
      - A start written just after ``core_rst_n`` falls. The register file
        drops it through its own synchronizer of ``core_rst_n``, but
@@ -258,7 +261,8 @@ Findings
        dropped.
      - Top bench, resets run, starts dropped at three edges after the
        fall, with the core idle and with a carrier running, passes, and
-       fails on the RTL before the fix; layout not run yet
+       fails on the RTL before the fix; laid out and signed off
+       (top-signoff-9)
    * - R26
      - A start written up to 13 ``fabric_clk`` edges before ``core_rst_n``
        falls, or at the first or second edge after it. The start's wait for
@@ -273,5 +277,5 @@ Findings
        bit 4 high.
      - Top bench, resets run, starts dropped from 13 edges before the fall
        to the fifth after it, with the core idle and with a carrier
-       running, passes, and fails on the RTL before the fix; layout not
-       run yet
+       running, passes, and fails on the RTL before the fix; added to the
+       layout by a logic patch and signed off (top-signoff-9)

@@ -795,6 +795,17 @@ the top's leave out fill.
      - 
      - 
      - 
+   * - top-signoff-9
+     - 1f0efa1
+     - top at 14 tiles, R24 to R26
+     - full sign-off, SIGNOFF PASS
+     - +3.3
+     - 0.0
+     - +1.4 at FF
+     - 
+     - 
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -869,3 +880,4 @@ The records give the cause and the fix of each.
    records/top-patch-4
    records/top-signoff-8
    records/top-patch-5
+   records/top-signoff-9

@@ -13,16 +13,16 @@ sqrd_tile,synth_cells,53605
 sqrd_tile,timed_endpoints,31919
 sqrd_tile,wire_length_um,302394
 sqrd_top,bench_cycles_per_tone,31.64
-sqrd_top,cell_area_um2,5077
+sqrd_top,cell_area_um2,5063.77
 sqrd_top,core_area_um2,236262
 sqrd_top,die_area_um2,239305
-sqrd_top,excepted_endpoints,392
+sqrd_top,excepted_endpoints,394
 sqrd_top,exceptions,9
-sqrd_top,hold_slack_ns,0.005833
+sqrd_top,hold_slack_ns,0.001401
 sqrd_top,max_delays_ns,0.941
 sqrd_top,period_ns,0.941
-sqrd_top,power_mw,391.123
-sqrd_top,setup_slack_ns,0.005652
-sqrd_top,synth_cells,15542
-sqrd_top,timed_endpoints,42521
-sqrd_top,wire_length_um,686030
+sqrd_top,power_mw,391.459
+sqrd_top,setup_slack_ns,0.003257
+sqrd_top,synth_cells,15536
+sqrd_top,timed_endpoints,42519
+sqrd_top,wire_length_um,679794
