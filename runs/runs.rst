@@ -806,6 +806,17 @@ the top's leave out fill.
      - 
      - 
      - 
+   * - release-1
+     - 5277fe3, built again
+     - tile and top
+     - build from an empty folder, tile sign-off, top to its hold patch
+     - +0.7
+     - 0.0
+     - +3.3 at FF
+     - 
+     - 
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -881,3 +892,4 @@ The records give the cause and the fix of each.
    records/top-signoff-8
    records/top-patch-5
    records/top-signoff-9
+   records/release-1
