@@ -817,6 +817,17 @@ the top's leave out fill.
      - 
      - 
      - 
+   * - release-2
+     - 7ba4388
+     - tile and top
+     - ``make signoff`` from release-1's stages, SIGNOFF PASS at both levels and every own check passed
+     - +3.3
+     - 0.0
+     - +1.4 at FF, also flat
+     - 
+     - 
+     - 
+     - 
 
 The records give the cause and the fix of each.
 
@@ -893,3 +904,4 @@ The records give the cause and the fix of each.
    records/top-patch-5
    records/top-signoff-9
    records/release-1
+   records/release-2
