@@ -111,7 +111,7 @@ Findings
      - serious
      - The store region gets its own M7 mesh and closer M8 and M9 straps.
      - The sign-off's IR check at the top, 1.90% on VDD, passes
-       (top-signoff-9)
+       (top-signoff-9, release-2)
    * - R12
      - The tile's reserved M6 band has no M6 straps, and stock M5 straps
        fed from one end drop about 1.9% against the tile's 1%.
@@ -178,7 +178,7 @@ Findings
        as a change to the RTL frozen at 7e25ccb. The top's limit is 34.28
        cycles a tone.
      - Top bench, workload run, 31.64 cycles a tone, passes; laid out and
-       signed off at 14 tiles (top-signoff-9)
+       signed off at 14 tiles (top-signoff-9, release-2)
    * - R20
      - A column's reset register drives the column's spine stages and both
        its tiles. At 15 tiles that net missed setup at SS into tile[1]
@@ -189,7 +189,7 @@ Findings
        apart through synthesis. The tiles enter and leave reset in the same
        cycles as before.
      - Top bench, resets run, passes; the sign-off's timing at 14 tiles
-       passes (top-signoff-9)
+       passes (top-signoff-9, release-2)
    * - R21
      - The interface description said only that reads and releases are
        ignored while the core is in reset. The store region leaves reset
@@ -232,7 +232,7 @@ Findings
        passes; top bench, resets run, with a start written while
        ``core_rst_n`` is low, one written after it rises, and one on its
        way to the core when the reset begins, passes; laid out and signed
-       off (top-signoff-9)
+       off (top-signoff-9, release-2)
    * - R24
      - A carrier armed, rows offered in every cycle, and a core reset.
        ``chest_ready`` came straight from the dispatcher's ready register,
@@ -247,7 +247,7 @@ Findings
        region's reset would lose.
      - Top bench, resets run, every core reset checked for a row taken
        from edge 4, passes, and fails on the RTL before the fix; laid out
-       and signed off (top-signoff-9)
+       and signed off (top-signoff-9, release-2)
    * - R25
      - A start written just after ``core_rst_n`` falls. The register file
        drops it through its own synchronizer of ``core_rst_n``, but
@@ -262,7 +262,7 @@ Findings
      - Top bench, resets run, starts dropped at three edges after the
        fall, with the core idle and with a carrier running, passes, and
        fails on the RTL before the fix; laid out and signed off
-       (top-signoff-9)
+       (top-signoff-9, release-2)
    * - R26
      - A start written up to 13 ``fabric_clk`` edges before ``core_rst_n``
        falls, or at the first or second edge after it. The start's wait for
@@ -278,4 +278,4 @@ Findings
      - Top bench, resets run, starts dropped from 13 edges before the fall
        to the fifth after it, with the core idle and with a carrier
        running, passes, and fails on the RTL before the fix; added to the
-       layout by a logic patch and signed off (top-signoff-9)
+       layout by a logic patch and signed off (top-signoff-9, release-2)

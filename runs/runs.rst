@@ -818,7 +818,7 @@ the top's leave out fill.
      - 
      - 
    * - release-2
-     - 7ba4388
+     - 9ad0277
      - tile and top
      - ``make signoff`` from release-1's stages, SIGNOFF PASS at both levels and every own check passed
      - +3.3

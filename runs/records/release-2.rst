@@ -1,14 +1,15 @@
 release-2: both levels signed off with every own check in one make signoff run
 ================================================================================
 
-``make signoff`` ran at 7ba4388 from a new checkout, with 6 threads a
-stage and 12 for detailed routing and the routed ECO stages. Its build
-folder held release-1's stages. Each stage whose inputs had the same
-content was kept, so the tile's stages and the top's stages through the
-setup swaps were not run again. The run took the top through the logic
-patch, the flavour patch and the final stage, signed off both levels, and
-ran every own check on the final databases. It ended after about 2 hours
-20 minutes with every result passing.
+``make signoff`` ran from a new checkout at 9ad0277, and 7ba4388, which
+changes only ``signoff/pending`` and the README, landed while it ran. It
+used 6 threads a stage and 12 for detailed routing and the routed ECO
+stages. Its build folder held release-1's stages. Each stage whose inputs
+had the same content was kept, so the tile's stages and the top's stages
+through the setup swaps were not run again. The run took the top through
+the logic patch, the flavour patch and the final stage, signed off both
+levels, and ran every own check on the final databases. It ended after
+about 2 hours 20 minutes with every result passing.
 
 Both levels give ``SIGNOFF PASS``. The top's sign-off now also passes its
 record check against ``runs/signoff.csv``, and every figure equals
