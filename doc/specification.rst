@@ -657,7 +657,7 @@ interval of 443 cycles gives one tone every 443/14 = 31.6 cycles, within
 the requirements' bound, and a carrier of 3,276 tones takes about 98 us,
 inside the 107 us between DMRS symbols. The top bench's workload run
 measures 31.64 cycles a tone at 14 tiles. The run records give the counts
-of later runs, all of them at 15 tiles so far.
+of later runs.
 
 Floorplan
 ---------
@@ -702,24 +702,24 @@ tiles' halo, so that its outermost rails get vias too.
      - size
    * - tile
      - 7,744 um2 of cells at placement, 1.6:1
-     - 137.8 x 86.9 um die
+     - 141.264 x 89.1 um die, routed
    * - M6 band of the tile
      - a third of the tile's height
      - 29 um
    * - top width
      - seven columns of tiles and six channels of 8.2 um, then the store
        region
-     - not laid out at 14 tiles, 1,217 um with eight columns in top-place-1
+     - 1,164.672 um
    * - top height
      - two tile rows and a spine of 25 um
-     - not laid out at 14 tiles, 190 um in top-place-1
+     - 205.47 um
    * - top die area
      - the specification's limit for two rows of seven tiles, the spine and
        the store region is 240,000 um2
-     - not laid out at 14 tiles, 270,017 um2 at 15 tiles in top-signoff-2
+     - 239,305 um2
 
-The die of top-place-1 was larger than the plan's 1,100 x 170 um because
-the tile is.
+The top's die is larger than the plan's 1,100 x 170 um because the tile
+is.
 
 Clock tree
 ~~~~~~~~~~
